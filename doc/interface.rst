@@ -1,0 +1,168 @@
+Clary-FDU interface
+===================
+
+Every port but the ring's is on clk. Every input is registered at the
+boundary, except lvl_ready, which also drives the output skid select.
+Every output comes from a register.
+
+Ports
+-----
+
+=============== ===== ====== ===== ==========================================
+Port            Width Dir    Edge  Use
+=============== ===== ====== ===== ==========================================
+clk             1     in     north core clock
+rst_n           1     in     north core reset, synchronous, active low
+res_valid       1     in     north residual beat valid
+res_data        88    in     north eight 11-bit residual samples
+res_mvbits      8     in     north motion-vector rate of the candidate
+res_slot        3     in     north snapshot and parameter slot of the block
+res_last        1     in     north last beat of the block
+res_ready       1     out    north residual beat accepted
+ctx_valid       1     in     north snapshot beat valid
+ctx_data        64    in     north eight context bytes
+ctx_slot        3     in     north slot that the snapshot fills
+ctx_last        1     in     north last beat of the snapshot
+ctx_ready       1     out    north snapshot beat accepted
+lvl_valid       1     out    south level beat valid
+lvl_data        64    out    south four 16-bit levels
+lvl_cand        2     out    south index of the winning candidate
+lvl_last        1     out    south last beat of the block
+lvl_ready       1     in     south level beat accepted
+pt_in_valid     1     in     west  pass-through valid
+pt_in_data      512   in     west  pass-through reference pixels
+pt_out_valid    1     out    east  pass-through valid, two cycles later
+pt_out_data     512   out    east  pass-through data, two cycles later
+ring_clk        1     in     north register ring clock
+ring_rst_n      1     in     north ring reset, synchronous, active low
+ring_shift      1     in     north shift the ring by one bit
+ring_update     1     in     north send the ring's sets to the core
+ring_in         1     in     north ring serial input
+ring_out        1     out    north ring serial output
+scan_en         1     in     south scan shift enable
+scan_in         16    in     south scan chain inputs
+scan_out        16    out    south scan chain outputs
+=============== ===== ====== ===== ==========================================
+
+A beat moves on a rising clk edge at which valid and ready are both high.
+A sender holds valid and the beat until it moves. The ready outputs do not
+depend on the valid inputs.
+
+Residual link
+-------------
+
+A block is 8 x LANES beats: candidate 0 rows 0 to 7, then candidate 1, and
+so on. Beat bits ``res_data[11 x + 10 : 11 x]`` hold sample r[y][x] of the
+row, in two's complement. res_mvbits is read on the row 0 beat of each
+candidate, res_slot on the first beat of the block, and res_last must be
+high on the last beat of the block and low on the others. The block takes
+the parameter set of its slot as the core holds it in the cycle in which the
+first beat moves.
+
+res_ready falls when the residual buffer cannot take two more beats, and
+stays low while the core holds no valid parameter sets.
+
+Snapshot link
+-------------
+
+A snapshot is 16 beats. Beat i holds context bytes 8i to 8i + 7, byte 8i + j
+in bits ``8j + 7 : 8j``. ctx_slot is read on the first beat, and ctx_last
+must be high on beat 15 and low on the others.
+
+Level output
+------------
+
+Each block gives 16 beats, in the order in which the blocks arrived. Beat b
+holds the levels of scan positions 4b to 4b + 3, position 4b + m in bits
+``16m + 15 : 16m``, as 16-bit two's complement. lvl_cand is the winner's
+index on every beat of the block, and lvl_last is high on beat 15.
+
+lvl_ready is registered at the port. A low lvl_ready holds the datapath on
+the next edge, whether a beat is waiting or not, so that every cycle with
+lvl_ready low costs the datapath one cycle.
+
+Register ring
+-------------
+
+The ring is a 344-bit shift register R on ring_clk. On an edge with
+ring_shift high, ``R = {ring_in, R[343:1]}``, and ring_out shows R[0]. The
+first bit sent therefore ends in R[0] after 344 shifts. Parameter set k is
+``R[43k + 42 : 43k]``:
+
+======= ================
+Bits    Field
+======= ================
+15:0    scale
+20:16   qshift
+26:21   offset
+42:27   lambda
+======= ================
+
+An edge with ring_update high copies R into the ring's update registers and
+starts a transfer to the core. The update registers stay unchanged until
+the core has acknowledged. A ring_update that comes while a transfer is in
+flight is held, and the copy is taken from R when that transfer ends, so R
+must not be shifted until then. A transfer takes at most 4 ring_clk cycles
+and 4 clk cycles.
+
+The core copies all eight sets in one clk cycle. A block whose first beat
+moves in that cycle or earlier takes the old set, and a later block the new
+one.
+
+Ordering rules
+--------------
+
+Snapshot slot and block
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A snapshot must have moved completely (its ctx_last beat) before the first
+beat of the first block that uses its slot. A slot may be rewritten only
+after the first level beat of the last block that used it has been
+accepted. The core checks neither rule. A block whose slot has no complete
+snapshot waits at the rate unit until it has one, with the datapath behind
+it stalled and the links backing up through their ready outputs.
+
+The snapshot memory has one port. Reads for the next block take priority,
+and writes wait in a four-beat staging buffer, behind which ctx_ready
+falls. A read of a slot waits while a write to that slot is partly done,
+and a write to a slot waits while that slot is read, so a block never sees
+a mix of two snapshots.
+
+Parameter sets and blocks
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+See the register ring above: the set of a block is fixed by the cycle in
+which its first beat moves.
+
+Resets
+------
+
+rst_n
+~~~~~
+
+rst_n must stay low for at least three clk cycles. On the first edge at
+which it is low, res_ready, ctx_ready and lvl_valid fall, so no beat moves
+on any later edge of the reset. The datapath resets from a registered copy
+one edge later: the residual buffer, transform, lanes, rate unit, snapshot
+valid flags, output and the core's copy of the parameter sets clear. A
+block or snapshot of which any beat had moved is dropped.
+
+After rst_n rises, each link discards beats up to and including the next
+beat with its last flag, since the sender may be in the middle of a block.
+A sender that was reset at the same time therefore starts with one beat
+with the last flag set. ctx_ready rises on the second edge after rst_n
+rises. The core then asks the ring for the parameter sets, and res_ready
+rises once they have landed, if the ring holds valid sets. The first beat
+offered in the first cycle with ready high moves.
+
+rst_n does not act on the pass-through registers, so pt_out equals pt_in
+of two cycles before in every cycle. It does not act on the ring.
+
+ring_rst_n
+~~~~~~~~~~
+
+ring_rst_n must stay low for at least three ring_clk cycles. It clears the
+shift register, the update registers, the flag that marks them valid and a
+transfer in flight. The core keeps the sets it holds, and blocks go on. A
+ring_update in the first cycle after ring_rst_n rises starts a transfer
+of the sets shifted in since.

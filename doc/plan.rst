@@ -1,0 +1,476 @@
+Clary-FDU specification
+=======================
+
+Clary-FDU is the RDOQ-aware fractional motion decision unit of an 8Kp60
+HEVC/VVC encoder. For every 8x8 luma block, motion estimation sends the
+residuals of its best fractional candidates. The unit transforms each
+candidate, chooses rate-distortion optimised quantised levels for it in a
+lane of its own, adds the candidate's motion-vector rate, and sends the
+levels of the cheapest candidate to the entropy coder. The encoder carries
+two instances, which take alternate CTU rows.
+
+The block is one flat ASAP7 partition of about 52,000 placed cells and nine
+SRAM macros, clocked at 1.05 GHz (952 ps). The number of candidate lanes is
+the top-level parameter ``LANES``. Four lanes are planned and three are
+accepted, at the same block rate with one candidate fewer.
+
+Throughput and clock
+--------------------
+
+Half the 8Kp60 luma rate is 7680 x 4320 x 60 / 2 = 995 Mpixel/s. At one
+pixel per cycle and 5% allowance for stalls the clock is 1.045 GHz, which is
+rounded up to 1.05 GHz (952 ps). An 8x8 block has 64 pixels, so the unit
+accepts one block every 64 core cycles and every stage of the datapath is
+scheduled on that period.
+
+The transform engine computes one 8-point row or column per cycle. One
+candidate needs 8 row and 8 column operations, so four candidates need 64
+engine cycles, exactly the block period. Each lane decides one coefficient
+per cycle, which is again 64 cycles for a block.
+
+Function
+--------
+
+Everything in this section is bit-exact. The Python model in ``model/`` is
+the executable form of it, and the bench compares the RTL against vectors
+that the model writes.
+
+Notation
+~~~~~~~~
+
+Integers are unbounded unless a width is given. ``>>`` is an arithmetic
+shift right (floor division by a power of two). ``clip16(v)`` limits v to
+[-32768, 32767]. ``sat40(v)`` limits v to [0, 2^40 - 1].
+
+Per-block parameters
+~~~~~~~~~~~~~~~~~~~~
+
+A block names a slot (0 to 7). The slot selects a context snapshot and a
+parameter set. A parameter set has four fields.
+
+========== ===== =====================================================
+Field      Bits  Meaning
+========== ===== =====================================================
+scale      16    quantiser scale, unsigned
+qshift     5     quantiser shift less 6, so that the level carries six
+                 fractional bits
+offset     6     smallest fractional part (in 1/64 of a level) at which
+                 the ceiling level is tried
+lambda     16    Lagrange multiplier, unsigned, 8 fractional bits, in
+                 squared levels per bit
+========== ===== =====================================================
+
+Forward transform
+~~~~~~~~~~~~~~~~~
+
+The residual of a candidate is r[y][x], 11-bit two's complement, for rows
+y and columns x from 0 to 7. The transform is the HEVC 8-point forward core
+transform with the Main 10 shifts (4 after the first stage, 9 after the
+second). M is the HEVC 8-point matrix::
+
+    M[0] =  64  64  64  64  64  64  64  64
+    M[1] =  89  75  50  18 -18 -50 -75 -89
+    M[2] =  83  36 -36 -83 -83 -36  36  83
+    M[3] =  75 -18 -89 -50  50  89  18 -75
+    M[4] =  64 -64 -64  64  64 -64 -64  64
+    M[5] =  50 -89  18  75 -75 -18  89 -50
+    M[6] =  36 -83  83 -36 -36  83 -83  36
+    M[7] =  18 -50  75 -89  89 -75  50 -18
+
+The row pass transforms each residual row, and the column pass each column
+of its result::
+
+    t[y][u] = clip16((sum over x of M[u][x] * r[y][x] + 8) >> 4)
+    c[v][u] = clip16((sum over y of M[v][y] * t[y][u] + 256) >> 9)
+
+Coefficient c[v][u] sits at horizontal position x = u and vertical
+position y = v.
+
+Scan
+~~~~
+
+Positions are numbered n = 0 to 63 in the HEVC up-right diagonal scan of an
+8x8 block: four 4x4 sub-blocks in diagonal order, and the 16 positions of
+each sub-block in diagonal order. Sub-block s = n >> 4 lies at (xS, yS), with
+s = 0, 1, 2, 3 at (0,0), (0,1), (1,0), (1,1). Within it, p = n & 15 lies at
+(xP, yP)::
+
+    p   :  0  1  2  3  4  5  6  7  8  9 10 11 12 13 14 15
+    xP  :  0  0  1  0  1  2  0  1  2  3  1  2  3  2  3  3
+    yP  :  0  1  0  2  1  0  3  2  1  0  3  2  1  3  2  3
+
+The coefficient at n is c[4 yS + yP][4 xS + xP]. Lanes decide the
+positions in reverse scan, from n = 63 down to n = 0.
+
+Quantiser and distortion
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+For a coefficient c, with a = |c| (at most 32768)::
+
+    q   = a * scale
+    q6  = min(q >> qshift, 2097087)
+    lf  = q6 >> 6                  floor level, at most 32766
+    f   = q6 & 63                  fractional part
+    lc  = lf + 1                   ceiling level
+
+The candidate levels are 0, lf when lf > 0, and lc when f >= offset.
+Distortion is in units of 2^-12 squared levels::
+
+    D(0)  = min(q6 * q6, 2^40 - 1)
+    D(lf) = f * f
+    D(lc) = (64 - f) * (64 - f)
+
+The chosen level carries the sign of c. A level of zero has no sign.
+
+Context snapshot and rates
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A snapshot is 128 bytes. Byte i holds a CABAC context state: bits 5:0 are
+the probability state index sigma and bit 6 is the most probable symbol.
+Bit 7 is ignored. The block uses the 35 contexts of an 8x8 luma block in
+bytes 0 to 34, and bytes 35 to 127 are not read.
+
+======== ===================================================
+Bytes    Contexts
+======== ===================================================
+0        significance, DC position
+1 to 3   significance, sub-block (0,0), sigCtx 0 to 2
+4 to 6   significance, other sub-blocks, sigCtx 0 to 2
+7 to 22  greater-1, 4 * ctxSet + greater1Ctx
+23 to 26 greater-2, ctxSet
+27 to 29 last position x prefix, bins 0-1, 2-3, 4
+30 to 32 last position y prefix, bins 0-1, 2-3, 4
+33 to 34 coded sub-block flag, csbfCtx
+======== ===================================================
+
+The cost of a bin comes from a fixed 128-entry table of fractional bits
+with 11 fractional bits, held in 15 bits. For a state sigma, with
+alpha = (0.01875 / 0.5)^(1/63) and p = 0.5 * alpha^sigma::
+
+    T_LPS[sigma] = floor(2048 * log2(1 / p) + 0.5)
+    T_MPS[sigma] = floor(2048 * log2(1 / (1 - p)) + 0.5)
+
+A bin b coded in context byte i costs F(i, b) = T_MPS[sigma] when b equals
+the most probable symbol and T_LPS[sigma] otherwise. The lambda-weighted
+rate of a bin is a 24-bit value in the cost unit of 2^-12 squared levels::
+
+    W(i, b) = (lambda * F(i, b)) >> 7
+
+A bypass bin costs B = 16 * lambda, which is the same rule for 2048
+fractional bits.
+
+Rate of a level
+~~~~~~~~~~~~~~~
+
+The rate of each level is estimated as HEVC residual coding would code it,
+with the state below. The estimate leaves out three parts of real residual
+coding: it counts a significance flag for every position after the last
+one, even in a sub-block that ends up uncoded, it never infers the DC
+significance flag of a coded sub-block, and it has no sign hiding.
+
+Block state, reset at the start of every candidate block:
+
+* ``seen``: a non-zero level has been chosen, so the last position is known
+* ``csbf[s]``: sub-block s holds a non-zero level
+* ``g1last``: the greater-1 context of the last sub-block that held a
+  non-zero level ended at 0 (initially 0)
+
+Sub-block state, set when n & 15 = 15:
+
+* ``ctxSet = (s == 0 ? 0 : 2) + g1last``
+* ``c1 = 1``, the greater-1 context, 0 to 3
+* ``g1n = 0``, greater-1 flags coded in the sub-block, up to 8
+* ``g2 = 0``, a greater-2 flag has been coded in the sub-block
+* ``k = 0``, the Rice parameter, 0 to 4
+
+The significance context of position n depends on the coded flags of the
+sub-blocks to the right and below, where they exist::
+
+    right = csbf[sub-block (1, yS)] if xS == 0, else 0
+    below = csbf[sub-block (xS, 1)] if yS == 0, else 0
+    pat   = right + 2 * below
+
+    pat 0: t = 2 if xP + yP == 0, 1 if xP + yP < 3, else 0
+    pat 1: t = 2 if yP == 0, 1 if yP == 1, else 0
+    pat 2: t = 2 if xP == 0, 1 if xP == 1, else 0
+    pat 3: t = 2
+
+    sig = 0 if n == 0, else 1 + t + (3 if s > 0 else 0)
+
+Note that sub-block (0,1) is decided immediately before (0,0), and its coded
+flag selects the significance contexts of (0,0).
+
+The cost of level L at position n is C(L) = D(L) + R(L)::
+
+    R(0) = W(sig, 0) if seen, else 0
+
+    R(L) = (W(sig, 1) if seen, else LAST(x, y)) + B + G1 + G2 + B * REM
+
+    g1c  = g1n < 8
+    G1   = W(7 + 4 ctxSet + c1, L > 1)                   if g1c, else 0
+    G2   = W(23 + ctxSet, L > 2)          if g1c and not g2 and L > 1, else 0
+    base = 1 if not g1c, 2 if g2, else 3
+    REM  = bits(L - base, k)                             if L >= base, else 0
+
+A comparison such as ``L > 1`` is a bin of 1 or 0. The last-position rate of
+(x, y) adds the truncated-unary prefix of each coordinate and its suffix::
+
+    g(v)    = 0, 1, 2, 3, 4, 4, 5, 5      for v = 0 to 7
+    P(v, j) = sum over i < g(v) of W(j + (i >> 1), 1)
+              + (W(j + (g(v) >> 1), 0) if g(v) < 5, else 0)
+              + (B if v >= 4, else 0)
+    LAST(x, y) = P(x, 27) + P(y, 30)
+
+``bits(r, k)`` is the length of the HEVC coeff_abs_level_remaining code of
+r with Rice parameter k::
+
+    if r < 3 << k:  bits = (r >> k) + 1 + k
+    else:           m = r - (3 << k); e = k
+                    while m >= (1 << e): m -= 1 << e; e += 1
+                    bits = 2 e + 4 - k
+
+Decision of a coefficient
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane chooses the candidate level with the least C(L). Of equal costs,
+the smaller level is chosen. When the chosen level L is not zero, the state
+is updated in this order::
+
+    csbf[s] = 1; seen = 1
+    if g1c:
+        g1n += 1
+        c1 = 0 if L > 1, else c1 + 1 if 0 < c1 < 3, else c1
+        if L > 1 and not g2: g2 = 1
+    if L >= base (as it was before the update) and L > 3 << k: k = min(k + 1, 4)
+
+After position n with n & 15 = 0, when csbf[s] = 1, g1last = (c1 == 0).
+The first non-zero level in reverse scan fixes the last position.
+
+Candidate total
+~~~~~~~~~~~~~~~
+
+A candidate's total adds the chosen costs of all 64 positions, the
+motion-vector rate and the coded sub-block flags. ``mvbits`` is the
+candidate's motion-vector rate in whole bits. Let sl be the sub-block of the
+last position. Each sub-block s with 0 < s < sl codes its flag::
+
+    CSBF(s) = W(33 + min(1, right + below), csbf[s])
+
+    total = sat40(sum of C over n + B * mvbits + sum of CSBF(s))
+
+with right and below as for the significance context, from the final flags.
+A candidate with no non-zero level has sl undefined and codes no flag.
+
+Decision of the block
+~~~~~~~~~~~~~~~~~~~~~
+
+The winner is the candidate with the least total, and of equal totals the
+one with the lower index. Its 64 levels are sent in forward scan order, four
+a beat (see the interface).
+
+Architecture
+------------
+
+Data flow
+~~~~~~~~~
+
+A block arrives as 8 x LANES residual beats, one row each, candidate by
+candidate. The residual input keeps a buffer of 16 beats. The transform
+engine alternates a row operation of candidate k with a column operation of
+candidate k-1, so it is busy on every cycle. Two transpose buffers hold the
+row results of the candidate in its row pass and of the candidate in its
+column pass.
+
+Each column result is written into the coefficient memory of its lane, four
+16-bit coefficients a word (word 2u + h holds c[4h .. 4h+3][u], lowest row
+in the low bits). A block takes 16 words, and three 16-word regions are used
+in rotation, so the transform can write two blocks ahead of the block that
+the lanes read. The memory takes one word a cycle, and a column gives two,
+so a staging buffer of eight words absorbs the difference during the next
+row operation.
+
+When all candidates of a block are in their memories, the lanes start the
+block on the same cycle and stay in lockstep for its 64 cycles.
+
+============ =======================================================
+Lane stage   Work
+============ =======================================================
+read         coefficient memory read, word register, coefficient select
+quantise     absolute value times scale, shift, floor and ceiling levels
+distortion   D of the three candidate levels
+rate gather  broadcast rates into costs for each value of the loop state
+decide       select by state, sign of cost differences, state update
+account      cost accumulation, level packing, level memory write
+============ =======================================================
+
+Only the decide stage is a loop. The rate gather stage forms the costs of
+the next position for each of the three decisions that the current position
+can take, from the state as it stands, so the loop itself holds a select, a
+carry-save reduction and the carries of two cost differences. The chosen
+cost is added to the total a stage later.
+
+The rate unit reads the snapshot of the next block during the current one
+and converts one context a cycle, both bins at once, with two table reads
+and two lambda multipliers, into a table of 70 weighted rates. The table
+takes 35 cycles and is double-buffered, one bank for the block in the lanes
+and one being built. Each cycle the rate unit sends all lanes the values
+that the current position can use: the weighted significance rates of the
+position for each neighbour pattern, the last-position rate, and at each
+sub-block the greater-1, greater-2 and coded-flag rates. The broadcast is
+registered where it enters each lane. The block's parameters travel with it,
+so the last positions and totals of one block are priced with its own
+values while the next block starts.
+
+After the last coefficient each lane adds the motion-vector and coded-flag
+rates to its total. The decision stage compares the totals and the output
+stage streams the winner's 16 level words from its level memory. The lanes
+meanwhile write the next block into the other half of their level memories.
+
+Flow control
+~~~~~~~~~~~~
+
+The level output ready is registered at the port. A low ready holds the
+transform, lanes, rate unit and output stage on the next edge, so the
+datapath moves as one unit and a stalled cycle costs exactly one cycle. A
+two-entry skid buffer at the output takes the beat in flight when ready
+falls. The hold reaches the register groups through their clock gates, so
+its load is a few hundred gate enables. The port register is copied, one
+copy for the transform and one for each lane. Reset forces every hold
+enable on, so that the synchronous reset reaches the gated registers while
+the ready is low.
+
+The macros are clocked on every edge. On a held cycle the read enable is
+low and the macro keeps its output word, so reads hold with the datapath.
+
+The residual and snapshot links are not held. Their ready outputs are
+registered and fall when their buffers cannot take two more beats. The
+pass-through bus is never held.
+
+Units and size
+~~~~~~~~~~~~~~
+
+============ ========================================== ======= ======
+Module       Contents                                   Cells   Flops
+============ ========================================== ======= ======
+res_in       port registers, 16-beat buffer, framing    3,000   1,800
+xform        transform engine, transpose, staging       7,500   2,900
+snap_store   snapshot memory, link, arbitration         1,500   400
+rate_prep    rate table in two banks, broadcast         7,000   3,700
+lane         one candidate, LANES copies                7,000   2,500
+decide       totals, winner                             800     200
+lvl_out      level memory reads, skid, port             700     200
+ring         eight parameter sets, crossing             2,000   1,050
+pass_through two register stages of 513 bits            1,600   1,026
+============ ========================================== ======= ======
+
+With four lanes the estimate is 52,600 cells, of which 21,300 are flops.
+The cell count at the first synthesis decides ``LANES``.
+
+Memories
+~~~~~~~~
+
+========================== ================== =========== ==============
+Instance                   Macro              Organisation Use
+========================== ================== =========== ==============
+u_lane[k].u_coef_mem       fakeregfile_64x64  64 x 64 1R1W coefficients
+u_lane[k].u_level_mem      fakeregfile_64x64  64 x 64 1R1W chosen levels
+u_snap_store.u_snap_mem    fakeram7_128x64    128 x 64 1RW snapshots
+========================== ================== =========== ==============
+
+Every macro sits behind a wrapper, which holds the behavioural model used in
+simulation. The snapshot memory has one port, so reads for the next block
+take priority and snapshot writes wait in a four-beat staging buffer. The
+macro timing views are typical only and carry a 10% derate at sign-off, so
+figures that rest on them are estimates.
+
+Timing budget
+-------------
+
+Setup is judged at SS (0.63 V, 100 C) with 30 ps of uncertainty and 5%
+derate on cells and nets. Hold is judged at SS and FF with 8 ps.
+
+======================================== ==========================
+Path                                     Budget
+======================================== ==========================
+residual input to its port register      952 - 380 - 30 = 542 ps
+snapshot input to its port register      952 - 475 - 30 = 447 ps
+lvl_ready to its port registers and skid 952 - 430 - 30 = 492 ps
+registered outputs                       952 - 380 - 30 = 542 ps
+pass-through west port to stage 1        952 - 520 - 30 = 402 ps
+pass-through stage 2 to east port        952 - 430 - 30 = 492 ps
+pass-through stage 1 to stage 2          one cycle over about 220 um
+ring ports on ring_clk                   10 - 4 = 6 ns less uncertainty
+======================================== ==========================
+
+Placed timing at the slow corner must come within about 5% of the period
+(48 ps) before routing starts.
+
+Clocks, resets and modes
+------------------------
+
+======== ======== =========================== ==========================
+Clock    Port     Period                      Domain
+======== ======== =========================== ==========================
+clk      clk      952 ps (func), 5 ns (shift) datapath, memories, ports
+ring_clk ring_clk 10 ns (func), 5 ns (shift)  register ring
+======== ======== =========================== ==========================
+
+The two clocks are asynchronous. Both resets are synchronous and active low,
+and each acts on its own domain alone. A reset must last at least three
+cycles of its clock. The interface describes what each reset does at the
+ports.
+
+====== ===================== ============ =========================
+Mode   Clocks                scan_en      Purpose
+====== ===================== ============ =========================
+func   clk 952 ps, ring 10 ns 0           mission timing
+shift  both at 5 ns           1           scan shift at 200 MHz
+====== ===================== ============ =========================
+
+Clock gates are ASAP7 ICG cells behind a wrapper, with the test enable on
+scan_en. The two-flop synchronisers of the ring crossing are behind a
+wrapper too.
+
+Floorplan
+---------
+
+The die is a rectangle of about 2:1, long side east-west, with 52% of the
+core filled by cells and macros at the start. The lanes are four columns,
+lane 0 in the west. Each coefficient macro is on the north edge above its
+lane and each level macro on the south edge below it, flush with the core
+edge, with its pins facing the lane. Every macro pin side keeps a 4 um
+channel clear of macros for hold buffers. The transform and rate unit sit
+below the north macro row in the centre, beside the residual pins, with the
+snapshot macro next to the snapshot pins. The decision and output logic and
+the lvl_ready port registers sit at the south centre, beside the level pins.
+
+The pass-through registers are in two columns, stage 1 along the west edge
+and stage 2 along the east edge, with pins spread over the full height in
+bit order. The bus crosses on M6, away from the north band where the
+broadcasts leave the centre.
+
+Signals use M1 to M7. The power grid is M1 and M2 rails under M8 horizontal
+and M9 vertical straps, joined by via stacks, and the block's supply pins
+are the M9 straps. Static drop stays within 2% of 0.63 V on each rail at
+the slow corner, with 1.2 mW for each 64x64 macro and 1.5 mW for the
+128x64.
+
+Flops, clock buffers and logic use LVT. SLVT is limited to 32% of the cells
+and used only on paths that need it.
+
+Clock tree
+----------
+
+The clk tree starts at the north centre pin. Macro clock pins join the
+register tree after it is built, so that their hold stays small. The
+ring_clk tree is small and local to the ring logic near the north-west
+pins.
+
+Design for test
+---------------
+
+There are 16 scan chains in shift mode. Chains 0 to 14 hold the clk flops
+and chain 15 the ring_clk flops, so no chain crosses a clock. ASAP7 scan
+flops have only an inverted output, so the chains invert. No chain ends on
+the first stage of a synchroniser. The scan ports are declared in the RTL
+with the outputs tied low, and are connected when the chains are stitched.
