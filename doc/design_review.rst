@@ -1,0 +1,120 @@
+Clary-FDU design review
+=======================
+
+The plan was reviewed against the requirements before design work started,
+by reviewers who had no part in it. Each finding below came with a failing
+case, and the plan was changed as the table states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - The macros run on every clock edge while the datapath is held through
+       clock gates, so a held edge repeats the coefficient read, the word in
+       flight is lost and the next coefficient is decided twice.
+     - On a held cycle the read enable is low and the macro model keeps its
+       output word. The level memory reads hold the same way.
+     - bench run ``stall_offsets`` (one-cycle stall at every offset of a
+       block) and ``stall``
+   * - R2
+     - high
+     - The lanes switch rates, scale and lambda at block start while the
+       last coefficients and the tail of the previous block are still in
+       the pipeline, so they are priced with the next block's values.
+     - Rates and parameters form one set for each block. The rate unit keeps
+       two banks and every position and tail value travels with its block.
+     - bench run ``workload`` (a new slot and parameter set on every block)
+   * - R3
+     - high
+     - Sub-block (0,1) is decided immediately before (0,0), whose
+       significance contexts depend on the coded flag of (0,1), so that flag
+       is not known 16 cycles ahead.
+     - The coded flag of the sub-block just finished is loop state for the
+       first positions of the next one.
+     - bench run ``boundary`` (model cases with one level of (0,1) close to
+       a level boundary)
+   * - R4
+     - high
+     - One lambda multiplier builds the 70 table entries in about 76 cycles,
+       longer than the 64-cycle block.
+     - Two table reads and two multipliers convert one context, both bins,
+       a cycle: 35 cycles and the read latency.
+     - bench run ``workload``, figure block_cycles
+   * - R5
+     - high
+     - With two coefficient-memory halves, the lanes must start on one exact
+       cycle or lane 0 reads the next block's DC word, and the last block
+       waits for the next block's rows to free its column slot.
+     - Three 16-word regions in rotation. The column slot runs whether or
+       not row data waits.
+     - bench run ``gaps`` (gaps in the input and a final block)
+   * - R6
+     - high
+     - During rst_n the entropy coder holds lvl_ready low, the hold keeps
+       the gated clocks off, and the synchronous reset never reaches the
+       transform and lanes.
+     - Reset forces every hold enable on. rst_n lasts at least three
+       cycles.
+     - bench run ``core_reset`` with lvl_ready low, four-state reset check
+   * - R7
+     - high
+     - A core reset alone in mid-block takes a beat on the reset edge, and
+       with no block marker on the link the framing is lost for good.
+     - res_last and ctx_last were added. The ready registers clear from the
+       raw rst_n one edge before the datapath, and after reset each link
+       discards beats up to the next marked beat.
+     - bench run ``core_reset`` in mid-block, with an access in the first
+       cycle after it
+   * - R8
+     - high
+     - A core reset alone clears the parameter copy, and the ring, which is
+       not reset, never sends it again.
+     - After its reset the core raises a set-needed level across the
+       crossing, the ring answers with the sets it holds, and res_ready
+       stays low until they have landed.
+     - bench run ``core_reset``, blocks after it checked against the model
+   * - R9
+     - medium
+     - rst_n clears the pass-through registers, which cannot refuse a beat,
+       so four 512-bit beats are lost.
+     - The pass-through is not on rst_n, and pt_out equals pt_in of two
+       cycles before in every cycle.
+     - bench run ``core_reset`` checks the pass-through stream
+   * - R10
+     - medium
+     - A snapshot rewrite that meets a queued block's read gives the block a
+       torn snapshot, at a time that the ports cannot see.
+     - A slot may be rewritten only after the first level beat of the last
+       block that used it. A read of a slot waits for a partial write to it,
+       and a write waits for a read.
+     - bench run ``reuse`` at the earliest allowed rewrite
+   * - R11
+     - high
+     - A shadow and an active rate table in each lane need 4,340 flops at 31
+       bits, more than the lane's whole budget, and take the block past
+       63,000 cells.
+     - The weighted table is kept once, in the rate unit, which sends the
+       lanes the values of the current position each cycle.
+     - cell count by unit at the first synthesis
+   * - R12
+     - high
+     - At 52% the 215 x 108 um die fits the cell estimate only with plain
+       flops, not scan flops.
+     - The die is sized from scan-flop and clock-gate areas, about
+       220 x 110 um, and set again from the first synthesis.
+     - floorplan script, utilisation at placement
+   * - R13
+     - high
+     - The loop as first drawn (select, 40-bit addition, three-way compare)
+       sums to about 940 ps at SS in LVT, over the period.
+     - The loop compares by the signs of cost differences formed a stage
+       earlier, with no full addition of the chosen cost, which is added a
+       stage later. SLVT on the loop cells is budgeted within the 32%.
+     - placed timing at SS, decision-loop paths
