@@ -102,8 +102,8 @@ An edge with ring_update high copies R into the ring's update registers and
 starts a transfer to the core. The update registers stay unchanged until
 the core has acknowledged. A ring_update that comes while a transfer is in
 flight is held, and the copy is taken from R when that transfer ends, so R
-must not be shifted until then. A transfer takes at most 4 ring_clk cycles
-and 4 clk cycles.
+must not be shifted until then. A transfer takes at most 8 ring_clk cycles,
+of which the core copy lands about three clk cycles after the request.
 
 The core copies all eight sets in one clk cycle. A block whose first beat
 moves in that cycle or earlier takes the old set, and a later block the new
