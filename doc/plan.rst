@@ -366,6 +366,13 @@ pass_through two register stages of 513 bits            1,600   1,026
 With four lanes the estimate is 52,600 cells, of which 21,300 are flops.
 The cell count at the first synthesis decides ``LANES``.
 
+The first synthesis gave 82,100 cells with four lanes, of which each lane
+took 13,700, about twice its estimate. Most of the excess is the three
+speculative cost sets of the loop and one inverter behind each flop, since
+the kit's scan flops have only an inverted output. Three lanes give about
+68,400 cells, the nearer figure to 52,000, so ``LANES`` is 3. The block
+then has seven macros: two for each lane and the snapshot memory.
+
 Memories
 ~~~~~~~~
 

@@ -250,7 +250,7 @@ def make_subblock_boundary(rng, lanes, blocks):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--lanes", type=int, default=4)
+    parser.add_argument("--lanes", type=int, default=3)
     parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
