@@ -9,10 +9,11 @@ lane of its own, adds the candidate's motion-vector rate, and sends the
 levels of the cheapest candidate to the entropy coder. The encoder carries
 two instances, which take alternate CTU rows.
 
-The block is one flat ASAP7 partition of about 52,000 placed cells and nine
-SRAM macros, clocked at 1.05 GHz (952 ps). The number of candidate lanes is
-the top-level parameter ``LANES``. Four lanes are planned and three are
-accepted, at the same block rate with one candidate fewer.
+The block is one flat ASAP7 partition, clocked at 1.05 GHz (952 ps). The
+number of candidate lanes is the top-level parameter ``LANES``. Four lanes
+were planned, with about 52,000 placed cells and nine SRAM macros, and
+three are accepted, at the same block rate with one candidate fewer. The
+block is built with three lanes and seven macros (see Units and size).
 
 Throughput and clock
 --------------------
@@ -442,8 +443,8 @@ Floorplan
 ---------
 
 The die is a rectangle of about 2:1, long side east-west, with 52% of the
-core filled by cells and macros at the start. The lanes are four columns,
-lane 0 in the west. Each coefficient macro is on the north edge above its
+core filled by cells and macros at the start. The lanes are columns, one
+for each lane, lane 0 in the west. Each coefficient macro is on the north edge above its
 lane and each level macro on the south edge below it, flush with the core
 edge, with its pins facing the lane. Every macro pin side keeps a 4 um
 channel clear of macros for hold buffers. The transform and rate unit sit
