@@ -1,0 +1,155 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+TOP := clary_fdu
+PARAMETERS := LANES=3
+RTL_LIST := $(firstword $(wildcard rtl/*.f) rtl/files.f)
+RTL_SOURCES := $(shell find rtl -name '*.sv' -o -name '*.svh' -o -name '*.v' -o -name '*.f' | sort)
+RTL_FILES := $(foreach file,$(shell grep -v -e '^ *$$' -e '^ *[\#/]' -e 'models/' $(RTL_LIST) 2>/dev/null),\
+  $(if $(wildcard $(file)),$(file),$(dir $(RTL_LIST))$(file)))
+
+SYNTH_DIR := build/synth
+FLOW_DIR := build/flow
+LEC_DIR := build/equivalence
+NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+include tools/tools.mk
+
+COMMON := flow/common.tcl flow/settings.tcl constraints/func.sdc
+
+.PHONY: all synth floorplan pdn gpl place picture equivalence check-floorplan check-floorplan-bad check-guards clean FORCE
+all: place picture check-floorplan
+
+# a stage runs again when the content of its inputs changes: each keeps the sums of what it read
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# run a stage with its log, and show the end of the log when it fails
+define run
+	@mkdir -p $(FLOW_DIR)/logs
+	@echo "$(1): started"; start=$$(date +%s); \
+	if ! $(2) > $(FLOW_DIR)/logs/$(1).log 2>&1; then \
+	  tail -25 $(FLOW_DIR)/logs/$(1).log; echo "$(1): failed, see $(FLOW_DIR)/logs/$(1).log"; exit 1; fi; \
+	echo "$(1): done in $$(( $$(date +%s) - start )) s"
+endef
+
+# synthesis
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call stamp,$(RTL_SOURCES) tools/synth.tcl constraints/func.sdc,$(SYNTH) $(PARAMETERS))
+
+$(NETLIST): $(SYNTH_DIR)/inputs.sha256
+	@echo "synth: started"; start=$$(date +%s); \
+	if ! $(SYNTH) $(TOP) $(RTL_LIST) constraints/func.sdc $(SYNTH_DIR) $(PARAMETERS) > $(SYNTH_DIR)/synth.log 2>&1; then \
+	  tail -25 $(SYNTH_DIR)/synth.log; exit 1; fi; \
+	echo "synth: done in $$(( $$(date +%s) - start )) s"
+	@grep -E '^ +[A-Za-z0-9_]+ +[^ ]+ +\($$' $@ | awk '{ name = $$2; sub(/^\\/, "", name); \
+	  n = split(name, part, "."); unit = (n > 1) ? part[1] : "top"; count[unit]++; total++ } \
+	  END { for (u in count) printf "%-24s %7d\n", u, count[u]; printf "%-24s %7d\n", "total", total }' \
+	  | sort > $(SYNTH_DIR)/units.rpt
+	@cat $(SYNTH_DIR)/units.rpt
+
+synth: $(NETLIST)
+
+# floorplan, scan flops and taps
+$(FLOW_DIR)/2_floorplan.sha256: $(NETLIST) FORCE
+	$(call stamp,$(NETLIST) flow/floorplan.tcl flow/scan_swap.tcl $(COMMON),$(PNR))
+
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.sha256 $(NETLIST)
+	$(call run,2_floorplan,$(PNR) flow/floorplan.tcl)
+
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+
+# power grid
+$(FLOW_DIR)/3_pdn.sha256: $(FLOW_DIR)/2_floorplan.odb FORCE
+	$(call stamp,$(FLOW_DIR)/2_floorplan.odb flow/pdn.tcl $(COMMON),$(PNR))
+
+$(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/3_pdn.sha256 $(FLOW_DIR)/2_floorplan.odb
+	$(call run,3_pdn,$(PNR) flow/pdn.tcl)
+
+pdn: $(FLOW_DIR)/3_pdn.odb
+
+# global placement and scan stitching
+$(FLOW_DIR)/4_1_global.sha256: $(FLOW_DIR)/3_pdn.odb FORCE
+	$(call stamp,$(FLOW_DIR)/3_pdn.odb flow/global_place.tcl flow/scan_stitch.tcl $(COMMON),$(PNR))
+
+$(FLOW_DIR)/4_1_global.odb: $(FLOW_DIR)/4_1_global.sha256 $(FLOW_DIR)/3_pdn.odb
+	$(call run,4_1_global,$(PNR) flow/global_place.tcl)
+
+gpl: $(FLOW_DIR)/4_1_global.odb
+
+# repair and detailed placement
+$(FLOW_DIR)/4_place.sha256: $(FLOW_DIR)/4_1_global.odb FORCE
+	$(call stamp,$(FLOW_DIR)/4_1_global.odb flow/detail_place.tcl $(COMMON),$(PNR))
+
+$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/4_place.sha256 $(FLOW_DIR)/4_1_global.odb
+	$(call run,4_place,$(PNR) flow/detail_place.tcl)
+	@cat $(FLOW_DIR)/reports/4_place_wns.rpt
+
+place: $(FLOW_DIR)/4_place.odb
+
+# layout picture
+$(FLOW_DIR)/picture.sha256: $(FLOW_DIR)/4_place.odb FORCE
+	$(call stamp,$(FLOW_DIR)/4_place.odb flow/picture.tcl flow/settings.tcl,openroad)
+
+$(FLOW_DIR)/reports/4_place.png: $(FLOW_DIR)/picture.sha256 $(FLOW_DIR)/4_place.odb
+	$(call run,picture,env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl)
+
+picture: $(FLOW_DIR)/reports/4_place.png
+
+# equivalence of the placed netlist with the RTL
+$(LEC_DIR)/inputs.sha256: $(FLOW_DIR)/4_place.odb FORCE
+	$(call stamp,$(RTL_SOURCES) $(FLOW_DIR)/4_place.odb $(LEC_JOB_FILE),$(LEC_REF) $(PARAMETERS))
+
+$(LEC_DIR)/report.json: $(LEC_DIR)/inputs.sha256 $(FLOW_DIR)/4_place.odb
+	@rm -rf $(LEC_DIR)/in && mkdir -p $(LEC_DIR)/in
+	@$(call LEC_REF,$(LEC_DIR)/in/ref.v) $(RTL_FILES) > $(LEC_DIR)/ref.log 2>&1 || { tail -20 $(LEC_DIR)/ref.log; exit 1; }
+	@cp $(FLOW_DIR)/4_place_eq.v $(LEC_DIR)/in/netlist.v
+	@cp -r $(SYNTH_DIR)/stages $(LEC_DIR)/in/stages
+	@$(LEC_JOB) > $(LEC_DIR)/job.yaml
+	@echo "equivalence: started"; start=$$(date +%s); \
+	if ! ( $(call LEC,$(LEC_DIR)) ) > $(LEC_DIR)/run.log 2>&1; then \
+	  tail -25 $(LEC_DIR)/run.log; rm -f $@; exit 1; fi; \
+	echo "equivalence: done in $$(( $$(date +%s) - start )) s"
+
+equivalence: $(LEC_DIR)/report.json
+
+# floorplan and scan targets, and a layout that must fail them
+check-floorplan: $(FLOW_DIR)/4_place.odb
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl \
+	  --floorplan $(FLOW_DIR)/2_floorplan.def --placed $(FLOW_DIR)/4_place.def
+
+check-floorplan-bad:
+	@if python3 scripts/check_floorplan.py --settings flow/settings.tcl \
+	  --floorplan tests/cases/bad_floorplan.def > build/check_floorplan_bad.log 2>&1; then \
+	  cat build/check_floorplan_bad.log; echo "check-floorplan-bad: the bad layout passed"; exit 1; fi
+	@for rule in outline pin_side macro_channel macro_orientation; do \
+	  grep -q "FAIL $$rule" build/check_floorplan_bad.log || \
+	  { cat build/check_floorplan_bad.log; echo "check-floorplan-bad: $$rule not caught"; exit 1; }; done
+	@echo "check-floorplan-bad: the bad layout fails as it should"
+
+# the flow must stop on each of these faults, with its own message
+GUARD_DIR := build/guards
+define guard
+	@rm -rf $(GUARD_DIR)/$(1) && mkdir -p $(GUARD_DIR)/$(1) $(if $(5),&& cp $(5) $(GUARD_DIR)/$(1)/)
+	@if env FLOW_RESULTS=$(GUARD_DIR)/$(1) $(2) $(PNR) flow/$(3).tcl > $(GUARD_DIR)/$(1).log 2>&1; then \
+	  echo "check-guards: $(1) passed the flow"; exit 1; fi
+	@grep -q '$(4)' $(GUARD_DIR)/$(1).log || { tail -5 $(GUARD_DIR)/$(1).log; echo "check-guards: $(1) failed otherwise"; exit 1; }
+	@echo "check-guards: $(1) stops the flow"
+endef
+
+check-guards: $(FLOW_DIR)/2_floorplan.odb
+	$(call guard,no_match,FLOW_SDC=tests/cases/no_match.sdc,floorplan,matches nothing)
+	$(call guard,unconstrained,FLOW_SDC=tests/cases/unconstrained.sdc,floorplan,check_setup found)
+	$(call guard,macro_overlap,FLOW_FAULT_MACROS=tests/cases/macro_overlap.tcl,floorplan,floorplan: .*\(leaves the core\|keep-out\))
+	$(call guard,open_supply,FLOW_FAULT_GRID=tests/cases/open_supply.tcl,pdn,power grid:,$(FLOW_DIR)/2_floorplan.odb)
+
+clean:
+	rm -rf build/synth build/flow build/equivalence
+
+FORCE:
+-include tools/route_tools.mk
+-include flow/route.mk

@@ -1,0 +1,59 @@
+source flow/common.tcl
+read_db $results/2_floorplan.odb
+
+# the kit gives M8 and M9 no resistance, which the grid checks need
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails and straps
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M9 -width $strap_m9_width -pitch $strap_m9_pitch \
+  -offset [expr {$strap_m9_pitch / 4}] -spacing [expr {$strap_m9_pitch / 2 - $strap_m9_width}]
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M9}
+pdngen
+
+# rails meet M9 only, since pdngen sees rails under parallel M8 straps as unconnected channels
+pdngen -reset
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name below -existing
+define_pdn_grid -name upper -voltage_domains CORE -pins M9
+add_pdn_stripe -grid upper -layer M8 -width $strap_m8_width -pitch $strap_m8_pitch \
+  -offset [expr {$strap_m8_pitch / 4}] -spacing [expr {$strap_m8_pitch / 2 - $strap_m8_width}]
+add_pdn_stripe -grid upper -layer M9 -width $strap_m9_width -pitch $strap_m9_pitch \
+  -offset [expr {$strap_m9_pitch / 4}] -spacing [expr {$strap_m9_pitch / 2 - $strap_m9_width}]
+add_pdn_connect -grid upper -layers {M8 M9} -cut_pitch 0.114
+
+# memories: their M4 supply bars reach the straps through local M8 bars
+define_pdn_grid -name memories -macro -cells {fakeregfile_64x64 fakeram7_128x64} \
+  -halo {1 1 1 1} -voltage_domains CORE
+add_pdn_stripe -grid memories -layer M8 -width 0.8 -pitch 4.0 -offset 1.0 -spacing 1.2
+add_pdn_connect -grid memories -layers {M4 M8}
+add_pdn_connect -grid memories -layers {M8 M9} -cut_pitch 0.114
+pdngen
+fault_hook GRID
+
+# every supply pin on its net, and each net whole
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net} message] || $message == 0} {
+    error "power grid: $net is not connected everywhere $message"
+  }
+}
+set floating 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr floating
+    }
+  }
+}
+if {$floating} { error "power grid: $floating supply pins on no net" }
+
+write_db $results/3_pdn.odb
