@@ -18,7 +18,7 @@ include tools/tools.mk
 
 COMMON := flow/common.tcl flow/settings.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan pdn gpl place picture equivalence check-floorplan check-floorplan-bad check-guards clean FORCE
+.PHONY: ci all synth floorplan pdn gpl place picture equivalence check-floorplan check-floorplan-bad check-guards clean FORCE
 all: place picture check-floorplan
 
 # a stage runs again when the content of its inputs changes: each keeps the sums of what it read
@@ -146,6 +146,10 @@ check-guards: $(FLOW_DIR)/2_floorplan.odb
 	$(call guard,unconstrained,FLOW_SDC=tests/cases/unconstrained.sdc,floorplan,check_setup found)
 	$(call guard,macro_overlap,FLOW_FAULT_MACROS=tests/cases/macro_overlap.tcl,floorplan,floorplan: .*\(leaves the core\|keep-out\))
 	$(call guard,open_supply,FLOW_FAULT_GRID=tests/cases/open_supply.tcl,pdn,power grid:,$(FLOW_DIR)/2_floorplan.odb)
+
+# landing checks, as CI runs them
+ci:
+	scripts/ci.sh
 
 clean:
 	rm -rf build/synth build/flow build/equivalence

@@ -14,6 +14,20 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 name = "fakeram7_128x64"
 model = ["rtl/models/fakeram7_128x64.sv"]
 
+# port conditions that chip integration assumes: a BUFx4 drives every input
+# and each output sees 4 fF
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# scan shift at 200 MHz: ports get one fifth of the 5 ns period each way
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
