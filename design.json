@@ -61,7 +61,9 @@
       "+test=reuse",
       "+test=ties",
       "+test=extremes",
-      "+test=boundary"
+      "+test=boundary",
+      "+test=dense",
+      "+test=reload"
     ]
   },
   "spec": "doc/plan.rst",
@@ -74,8 +76,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/func.sdc",
-      "constraints/shift.sdc"
+      "constraints/func.sdc"
     ]
   },
   "goal": {

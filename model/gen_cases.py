@@ -2,15 +2,18 @@
 
 Each file is read by $readmemh into 128-bit words:
 
-    word 0                 [15:0] block count, [19:16] LANES
+    word 0                 [15:0] block count, [19:16] LANES, [20] a second table of
+                           parameter sets follows the blocks
     words 1 to 8           parameter set of slots 0 to 7 (43 bits, as on the ring)
     then for each block, 17 + 8 LANES + 16 words:
       header               [2:0] slot, [3] the slot's snapshot must be sent before
                            the block, [35:4] mvbits (8 bits a candidate, candidate 0
-                           lowest), [37:36] winner, [77:38] winner's total
+                           lowest), [37:36] winner, [77:38] winner's total, [78] the
+                           block takes the second table
       16 words             the snapshot of the slot, words 0 to 15
       8 LANES words        residual beats in link order, res_data in [87:0]
       16 words             expected level beats, lvl_data in [63:0]
+    then, when word 0 bit 20 is set, 8 words with the second table of sets
 
 Usage: python3 model/gen_cases.py [--lanes N] [--out tests/cases]
 """
@@ -60,27 +63,29 @@ def laplace_residual(rng, spread):
 
 
 class Case:
-    def __init__(self, lanes, param_sets):
+    def __init__(self, lanes, param_sets, reload_sets=None):
         self.lanes = lanes
         self.param_sets = param_sets
+        self.reload_sets = reload_sets
+        self.table = 0
         self.sent = [None] * 8
         self.records = []
 
     def add(self, slot, snapshot, residuals, mvbits):
         assert len(residuals) == self.lanes
-        params = self.param_sets[slot]
+        params = (self.reload_sets if self.table else self.param_sets)[slot]
         winner, levels, totals = fdu_model.run_block(residuals, mvbits, snapshot, params)
         new = self.sent[slot] != snapshot
         self.sent[slot] = list(snapshot)
         self.records.append((slot, new, list(snapshot), residuals, mvbits, winner, levels,
-                             totals[winner]))
+                             totals[winner], self.table))
         return winner, totals
 
     def words(self):
-        out = [len(self.records) | (self.lanes << 16)]
+        out = [len(self.records) | (self.lanes << 16) | (int(self.reload_sets is not None) << 20)]
         out += [fdu_model.pack_set(p) for p in self.param_sets]
-        for slot, new, snapshot, residuals, mvbits, winner, levels, total in self.records:
-            header = slot | (int(new) << 3) | (winner << 36) | (total << 38)
+        for slot, new, snapshot, residuals, mvbits, winner, levels, total, table in self.records:
+            header = slot | (int(new) << 3) | (winner << 36) | (total << 38) | (table << 78)
             for k, bits in enumerate(mvbits):
                 header |= bits << (4 + 8 * k)
             out.append(header)
@@ -91,6 +96,8 @@ class Case:
                     out.append(sum((sample & 0x7FF) << (11 * x) for x, sample in enumerate(row)))
             for beat in range(16):
                 out.append(sum((levels[4 * beat + m] & 0xFFFF) << (16 * m) for m in range(4)))
+        if self.reload_sets is not None:
+            out += [fdu_model.pack_set(p) for p in self.reload_sets]
         return out
 
     def write(self, path):
@@ -248,6 +255,150 @@ def make_subblock_boundary(rng, lanes, blocks):
     return case
 
 
+def basis_wave(x, y, amplitude):
+    return [[amplitude * fdu_model.MATRIX[y][row] * fdu_model.MATRIX[x][column] / 4096.0
+             for column in range(8)] for row in range(8)]
+
+
+def weight(lam, state, b):
+    sigma = state & 63
+    bits = fdu_model.T_MPS[sigma] if b == (state >> 6) & 1 else fdu_model.T_LPS[sigma]
+    return (lam * bits) >> 7
+
+
+def close_rates(context, bit):
+    """(lambda, greater-1 state, greater-2 state) for which level 2 costs 1 to 8 units less
+    in rate than level 1, with bit `bit` set in the bin-0 rate of the greater-1 context."""
+    pairs = []
+    for lam in range(1, 40):
+        for first in range(128):
+            rate = weight(lam, first, 0)
+            if not rate >> bit & 1:
+                continue
+            for second in range(128):
+                if -8 <= weight(lam, first, 1) + weight(lam, second, 0) - rate <= -1:
+                    pairs.append((lam, first, second))
+    return pairs
+
+
+def close_greater1(rng, context, bit, pairs):
+    """A block in which level 2 beats level 1 by 1 to 8 units at one position of
+    sub-block (0,0), with greater-1 context byte `context` (ctxSet 1, c1 = 2). Returns
+    (params, snapshot, residual)."""
+    while True:
+        # a level near 3 in sub-block (0,1), then a level 1 and the close position in (0,0)
+        target = rng.randrange(1, 14)
+        terms = [(target, 96), (rng.randrange(target + 1, 16), rng.randrange(70, 90)),
+                 (rng.randrange(16, 32), rng.randrange(150, 400))]
+        waves = [[0.0] * 8 for _ in range(8)]
+        for n, q6 in terms:
+            x, y, _, _, _ = fdu_model.scan_position(n)
+            probe = basis_wave(x, y, 1000.0)
+            gain = fdu_model.forward_transform([[int(round(v)) for v in row] for row in probe])[y][x]
+            wave = basis_wave(x, y, 1000.0 * q6 / 16.0 / gain)
+            for row in range(8):
+                for column in range(8):
+                    waves[row][column] += wave[row][column]
+        residual = [[max(-1024, min(1023, int(round(v)))) for v in row] for row in waves]
+        coef = fdu_model.forward_transform(residual)
+        x, y, _, _, _ = fdu_model.scan_position(target)
+        size = abs(coef[y][x])
+        if size == 0:
+            continue
+        scale = (96 * 1024 + size - 1) // size
+        if scale > 65535 or (size * scale) >> 10 != 96:
+            continue
+        lam, first, second = rng.choice(pairs)
+        params = {"scale": scale, "qshift": 10, "offset": 32, "lambda": lam}
+        snapshot = random_snapshot(rng)
+        snapshot[context] = first | (rng.randrange(2) << 7)
+        snapshot[fdu_model.GT2_BYTE + 1] = second
+        rates = fdu_model.Rates(snapshot, lam)
+        levels, _ = fdu_model.decide_candidate(coef, 0, rates, params)
+        rates.weight[context][0] -= 1 << bit
+        if fdu_model.decide_candidate(coef, 0, rates, params)[0] != levels:
+            return params, snapshot, residual
+
+
+def make_reload(rng, lanes, blocks):
+    """The first blocks take the first table of sets, and the last 16 the second table,
+    which is sent over the ring while the first ones are in the datapath. Each slot of the
+    second table serves a block whose levels hinge on a greater-1 rate, sent twice so that
+    both banks of the rate table take it."""
+    context = fdu_model.GT1_BYTE + 6
+    pairs = close_rates(context, 3)
+    tuned = [close_greater1(rng, context, 3, pairs) for _ in range(8)]
+    case = Case(lanes, workload_sets(rng), [params for params, _, _ in tuned])
+    snapshots = covering_snapshots(rng, 8)
+    for index in range(blocks - 16):
+        slot = index % 8
+        residuals = [laplace_residual(rng, rng.choice([4, 8, 16, 32])) for _ in range(lanes)]
+        mvbits = [rng.randrange(256) for _ in range(lanes)]
+        case.add(slot, snapshots[slot], residuals, mvbits)
+    case.table = 1
+    for index in range(16):
+        slot = index // 2
+        _, snapshot, residual = tuned[slot]
+        mv = rng.randrange(256)
+        winner, _ = case.add(slot, snapshot, [residual] * lanes, [mv] * lanes)
+        assert winner == 0
+    return case
+
+
+def dense_sets(rng):
+    lambdas = [1, 3, 9, 30, 90, 300, 1000, 4000]
+    rng.shuffle(lambdas)
+    return [hevc_params(rng.randrange(0, 25), lam + rng.randrange(lam + 1), rng.randrange(0, 64))
+            for lam in lambdas]
+
+
+def shaped_residual(rng, spread, reach):
+    """Laplace noise through a low-pass of the given reach (1 to 8 basis functions a side)."""
+    noise = laplace_residual(rng, spread)
+    coef = fdu_model.forward_transform(noise)
+    residual = []
+    for y in range(8):
+        row = []
+        for x in range(8):
+            value = sum(coef[v][u] * fdu_model.MATRIX[v][y] * fdu_model.MATRIX[u][x]
+                        for v in range(reach) for u in range(reach)) / 2048.0
+            row.append(max(-1024, min(1023, int(round(value)))))
+        residual.append(row)
+    return residual
+
+
+def last_sub_block(levels):
+    coded = [n for n in range(64) if levels[n]]
+    return coded[-1] >> 4 if coded else None
+
+
+def make_dense(rng, lanes, blocks):
+    """Every lane gets the same residual. Lanes tie on every third block, so candidate 0
+    wins, and otherwise one lane wins by a single motion-vector bit, so that a change of
+    one bypass bin in any lane shows in the winner."""
+    case = Case(lanes, dense_sets(rng))
+    snapshots = covering_snapshots(rng, 8)
+    index = 0
+    while index < blocks:
+        slot = rng.randrange(8)
+        params = case.param_sets[slot]
+        reach = [2, 4, 6, 8][index % 4]
+        residual = shaped_residual(rng, rng.choice([1, 2, 3, 4, 6, 8, 12, 20, 40, 100]), reach)
+        coef = fdu_model.forward_transform(residual)
+        rates = fdu_model.Rates(snapshots[slot], params["lambda"])
+        levels, _ = fdu_model.decide_candidate(coef, 0, rates, params)
+        coded = sum(1 for level in levels if level)
+        if coded < 6 or coded > 56 or last_sub_block(levels) != index % 4:
+            continue
+        mv = rng.randrange(255)
+        leader = index % lanes
+        mvbits = [mv if leader in (0, k) else mv + 1 for k in range(lanes)]
+        winner, _ = case.add(slot, snapshots[slot], [residual] * lanes, mvbits)
+        assert winner == leader
+        index += 1
+    return case
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lanes", type=int, default=3)
@@ -260,6 +411,8 @@ def main():
         "ties": make_ties(random.Random(3), args.lanes),
         "extremes": make_extremes(random.Random(4), args.lanes),
         "boundary": make_subblock_boundary(random.Random(5), args.lanes, 12),
+        "dense": make_dense(random.Random(6), args.lanes, 48),
+        "reload": make_reload(random.Random(7), args.lanes, 72),
     }
     for name, case in cases.items():
         case.write(os.path.join(args.out, name + ".memh"))

@@ -108,6 +108,8 @@ module clary_fdu_tb;
   int stream_total = 0;
   int content_id [0:MAX_STREAM-1];
   logic [RING_BITS-1:0] ring_target = '0;
+  logic [RING_BITS-1:0] reload_target = '0;
+  bit has_reload = 1'b0;
 
   // bench state
   bit failed = 1'b0;
@@ -176,11 +178,19 @@ module clary_fdu_tb;
   int ring_hold_seen = 0;
   int blocks_before_final_update = -1;
   logic [RING_BITS-1:0] ring_model = '0;
+  logic [RING_BITS-1:0] ring_source = '0;
+
+  // second table of sets
+  bit reload_request = 1'b0;
+  bit reload_done = 1'b0;
+  int reload_step = 0;
 
   localparam int RING_RESET = 0;
   localparam int RING_SHIFT = 1;
   localparam int RING_UPDATE = 2;
   localparam int RING_WAIT = 3;
+  localparam int RING_NUDGE = 4;
+  localparam int RING_PARK = 5;
   localparam int RING_STAGE_DONE = 4;
 
   // failure
@@ -259,6 +269,8 @@ module clary_fdu_tb;
         random_ready = 1'b1;
       end
       "boundary": case_name = "boundary";
+      "dense": case_name = "dense";
+      "reload": case_name = "reload";
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
 
@@ -274,15 +286,21 @@ module clary_fdu_tb;
       fail($sformatf("bad vector header %h", vec[0]));
     if (vec[9 + block_count * record_words - 1][127] !== 1'b0)
       fail($sformatf("tests/cases/%s.memh is shorter than its header says", case_name));
+    has_reload = vec[0][20];
+    if (has_reload && (vec[9 + block_count * record_words + 7][127] !== 1'b0 || passes != 1))
+      fail($sformatf("tests/cases/%s.memh lacks its second table of sets", case_name));
 
     for (int slot = 0; slot < 8; slot++) begin
       last_new[slot] = -1;
       loaded_id[slot] = -1;
       loaded_edge[slot] = 0;
       ring_target[43 * slot +: 43] = vec[1 + slot][42:0];
+      if (has_reload) reload_target[43 * slot +: 43] = vec[9 + block_count * record_words + slot][42:0];
     end
+    ring_source = ring_target;
     for (int b = 0; b < block_count; b++) begin
       header = vec[9 + b * record_words];
+      if (header[78] && !has_reload) fail($sformatf("block %0d takes a second table that is missing", b));
       if (header[3] || last_new[header[2:0]] < 0) last_new[header[2:0]] = b;
       content_id[b] = last_new[header[2:0]];
     end
@@ -490,6 +508,14 @@ module clary_fdu_tb;
     return 1'b1;
   endfunction
 
+  // a block on the second table waits at its first beat until the reload has landed
+  function automatic bit table_ready(input int stream);
+    logic [127:0] header = header_of(stream);
+    if (!header[78] || reload_done) return 1'b1;
+    reload_request = 1'b1;
+    return 1'b0;
+  endfunction
+
   task automatic present_residual(input int stream, input int beat);
     logic [127:0] header = header_of(stream);
     int cand = beat / 8;
@@ -519,7 +545,8 @@ module clary_fdu_tb;
       res_valid = 1'b0;
     end else if (res_beat > 0) begin
       present_residual(res_block, res_beat);
-    end else if (res_block < stream_total && !res_pause && block_can_start(res_block)) begin
+    end else if (res_block < stream_total && !res_pause && block_can_start(res_block)
+                 && table_ready(res_block)) begin
       present_residual(res_block, 0);
     end else begin
       res_valid = 1'b0;
@@ -734,6 +761,7 @@ module clary_fdu_tb;
       fail($sformatf("core resets %0d, blocks checked %0d", core_reset_count, blocks_checked));
     if (ring_resets && (blocks_before_final_update < 0 || blocks_checked - blocks_before_final_update < 8))
       fail("too few blocks after the last ring update");
+    if (has_reload && !reload_done) fail("second table of sets never sent");
     if (offset_ready && offsets_hit != '1)
       fail($sformatf("stall offsets not all reached: %h", offsets_hit));
 
@@ -791,20 +819,32 @@ module clary_fdu_tb;
       end
       RING_SHIFT: begin
         ring_shift = 1'b1;
-        ring_in = ring_target[ring_count];
+        ring_in = ring_source[ring_count];
         ring_count++;
-        if (ring_count == RING_BITS) ring_state = RING_UPDATE;
+        if (ring_count == RING_BITS) ring_state = reload_step == 1 ? RING_PARK : RING_UPDATE;
       end
+      RING_PARK: if (reload_request) ring_state = RING_UPDATE;
       RING_UPDATE: begin
         ring_update = 1'b1;
         ring_updates++;
         ring_count = 0;
-        // the mid-traffic reload sends a second update into the transfer in flight
-        if (!(ring_stage == 1 && ring_updates == 2)) ring_state = RING_WAIT;
+        // both mid-traffic reloads send a second update into the transfer in flight
+        if (reload_step == 1) begin
+          reload_step = 2;
+          ring_state = RING_NUDGE;
+        end else if (!(ring_stage == 1 && ring_updates == 2)) begin
+          ring_state = RING_WAIT;
+        end
+      end
+      RING_NUDGE: begin
+        ring_shift = 1'b1;
+        ring_in = reload_target[RING_BITS-1];
+        ring_state = RING_UPDATE;
       end
       default: begin
         ring_count++;
         plan_ring_stage();
+        plan_reload();
       end
     endcase
 
@@ -814,6 +854,27 @@ module clary_fdu_tb;
     end else if (ring_shift) begin
       ring_model = {ring_in, ring_model[RING_BITS-1:1]};
     end
+  endtask
+
+  // The second table goes in one bit short of its place while traffic flows, and is updated
+  // once the sender waits for it. The ring then moves one bit and is updated again while the
+  // first transfer is still in flight, so the core must end on the copy that the held update
+  // takes when the first transfer ends.
+  task automatic plan_reload();
+    case (reload_step)
+      0: if (has_reload && ring_count >= 8) begin
+        reload_step = 1;
+        ring_source = {reload_target[RING_BITS-2:0], 1'b0};
+        ring_state = RING_SHIFT;
+        ring_count = 0;
+      end
+      2: if (ring_count >= 24) begin
+        reload_step = 3;
+        reload_done = 1'b1;
+        $display("second table of sets sent by edge %0d with %0d blocks checked", edge_index, blocks_checked);
+      end
+      default: ;
+    endcase
   endtask
 
   // reload the same sets mid-traffic, then reset the ring under a held lvl_ready and reload
