@@ -39,16 +39,15 @@ module decide #(
     end
   end
 
-  // pairs, then the final compare, ties to the lower index
-  logic        pair_valid;
-  logic        pair_half;
-  logic        pair_low_pick;
-  logic        pair_high_pick;
-  logic [39:0] pair_low_total;
-  logic [39:0] pair_high_total;
-  logic        high_wins;
+  // pairwise compares, then a select, ties to the lower index
+  logic       pair_valid;
+  logic       pair_half;
+  logic       less_10;
+  logic       less_32;
+  logic [1:0] less_high [2];
+  logic       high_wins;
 
-  assign high_wins = pair_high_total < pair_low_total;
+  assign high_wins = less_high[less_32][less_10];
 
   always_ff @(posedge clk_held) begin
     if (!rst_q_n) begin
@@ -59,14 +58,14 @@ module decide #(
       dec_valid  <= pair_valid;
     end
 
-    pair_half       <= total_half;
-    pair_low_pick   <= totals[1] < totals[0];
-    pair_low_total  <= (totals[1] < totals[0]) ? totals[1] : totals[0];
-    pair_high_pick  <= totals[3] < totals[2];
-    pair_high_total <= (totals[3] < totals[2]) ? totals[3] : totals[2];
+    pair_half    <= total_half;
+    less_10      <= totals[1] < totals[0];
+    less_32      <= totals[3] < totals[2];
+    less_high[0] <= {totals[2] < totals[1], totals[2] < totals[0]};
+    less_high[1] <= {totals[3] < totals[1], totals[3] < totals[0]};
 
     dec_half <= pair_half;
-    dec_cand <= high_wins ? {1'b1, pair_high_pick} : {1'b0, pair_low_pick};
+    dec_cand <= high_wins ? {1'b1, less_32} : {1'b0, less_10};
   end
 
 endmodule

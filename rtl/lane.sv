@@ -161,9 +161,9 @@ module lane (
     end
 
     // mvbits times the bypass rate, one bit a cycle
-    if (seq_valid && seq_n == 6'd63) begin
+    if (a_valid && a_n == 6'd63) begin
       mv_bits <= seq_mvbits;
-      mv_step <= {8'd0, seq_params[42:27], 4'd0};
+      mv_step <= {8'd0, a_params[42:27], 4'd0};
       mv_cost <= 28'd0;
     end else begin
       mv_bits <= {1'b0, mv_bits[7:1]};
@@ -250,7 +250,10 @@ module lane (
   logic        p_neg;
   logic [14:0] p_floor;
   logic        p_ceil_ok;
-  logic [39:0] p_dist_zero;
+  logic        p_saturated;
+  logic [19:0] p_square_high;
+  logic [19:0] p_square_cross;
+  logic [19:0] p_square_low;
   logic [11:0] p_dist_floor;
   logic [12:0] p_dist_ceil;
 
@@ -263,13 +266,18 @@ module lane (
     end else begin
       p_valid <= f_valid;
     end
-    p_n          <= f_n;
-    p_neg        <= f_neg;
-    p_floor      <= f_q6[20:6];
-    p_ceil_ok    <= f_frac >= f_offset;
-    p_dist_zero  <= f_q6[20] ? COST_MAX : f_q6[19:0] * f_q6[19:0];
-    p_dist_floor <= f_frac * f_frac;
-    p_dist_ceil  <= 13'(f_frac_up * f_frac_up);
+    p_n            <= f_n;
+    p_neg          <= f_neg;
+    p_floor        <= f_q6[20:6];
+    p_ceil_ok      <= f_frac >= f_offset;
+    p_dist_floor   <= f_frac * f_frac;
+    p_dist_ceil    <= 13'(f_frac_up * f_frac_up);
+
+    // square of q6 in three parts, summed in the next stage
+    p_saturated    <= f_q6[20];
+    p_square_high  <= f_q6[19:10] * f_q6[19:10];
+    p_square_cross <= f_q6[19:10] * f_q6[9:0];
+    p_square_low   <= f_q6[9:0] * f_q6[9:0];
   end
 
   // remainder lengths
@@ -287,6 +295,14 @@ module lane (
   logic [11:0] g_dist_floor;
   logic [12:0] g_dist_ceil;
   logic [5:0]  g_rem [4][5];
+  logic        g_block_init;
+  logic        g_sub_init;
+  logic        g_sub_zero;
+  logic        g_sub_one;
+  logic        g_sub_two;
+  logic [1:0]  g_ctx_t [4];
+  logic [1:0]  p_xp;
+  logic [1:0]  p_yp;
   logic [22:0] bypass_one;
   logic [22:0] bypass_three;
   logic [22:0] bypass_five;
@@ -295,6 +311,8 @@ module lane (
   logic [22:0] bypass_unit;
 
   assign bypass_unit = {3'd0, a_params[42:27], 4'd0};
+  assign p_xp        = POS_X[2*p_n[3:0] +: 2];
+  assign p_yp        = POS_Y[2*p_n[3:0] +: 2];
 
   // bypass rate times 0 to 7
   assign g_bypass[0] = 23'd0;
@@ -323,14 +341,28 @@ module lane (
       g_floor_gtk[k] <= p_floor > 15'(3 << k);
       g_ceil_gtk[k]  <= p_floor >= 15'(3 << k);
     end
-    g_dist_zero  <= p_dist_zero;
+    g_dist_zero  <= p_saturated ? COST_MAX
+                  : {p_square_high, 20'd0} + {9'd0, p_square_cross, 11'd0} + {20'd0, p_square_low};
     g_dist_floor <= p_dist_floor;
     g_dist_ceil  <= p_dist_ceil;
+
+    // remainder lengths plus one, for the bypass bin of the level itself
     for (int j = 0; j < 4; j++) begin
       for (int k = 0; k < 5; k++) begin
-        g_rem[j][k] <= rem_length(p_floor - 15'(j), k);
+        g_rem[j][k] <= rem_length(p_floor - 15'(j), k) + 6'd1;
       end
     end
+
+    // position decode for the gather stage
+    g_block_init <= p_n == 6'd63;
+    g_sub_init   <= p_n[3:0] == 4'hf;
+    g_sub_zero   <= p_n[5:4] == 2'd0;
+    g_sub_one    <= p_n[5:4] == 2'd1;
+    g_sub_two    <= p_n[5:4] == 2'd2;
+    g_ctx_t[0]   <= (p_xp == 2'd0 && p_yp == 2'd0) ? 2'd2 : (3'(p_xp) + 3'(p_yp) < 3'd3) ? 2'd1 : 2'd0;
+    g_ctx_t[1]   <= (p_yp == 2'd0) ? 2'd2 : (p_yp == 2'd1) ? 2'd1 : 2'd0;
+    g_ctx_t[2]   <= (p_xp == 2'd0) ? 2'd2 : (p_xp == 2'd1) ? 2'd1 : 2'd0;
+    g_ctx_t[3]   <= 2'd2;
     if (p_valid && p_n == 6'd63) begin
       bypass_one   <= bypass_unit;
       bypass_three <= bypass_unit + {bypass_unit[21:0], 1'b0};
@@ -379,8 +411,8 @@ module lane (
 
   logic        h_valid;
   logic [5:0]  h_n;
-  logic        h_neg;
-  logic [14:0] h_floor;
+  logic [15:0] h_level_floor;
+  logic [15:0] h_level_ceil;
   logic        h_floor_ok;
   logic        h_ceil_ok;
   logic        h_floor_gt1;
@@ -412,15 +444,30 @@ module lane (
   logic [29:0] rate_ceil [3];
 
   logic [1:0]  h_sub;
-  logic [1:0]  g_sub;
-  logic [1:0]  g_xp;
-  logic [1:0]  g_yp;
+  logic [3:0]  h_sub_hot;
+  logic        h_sub_end;
   logic        block_init;
   logic        sub_init;
 
   logic [7:0]  floor_gtk_wide;
   logic [7:0]  ceil_gtk_wide;
   logic [7:0][5:0] rem_row [4];
+
+  // selects that need no loop state
+  logic [23:0] sig_by_pattern [4][2];
+  logic [23:0] gt1_floor_bin [2][4];
+  logic [23:0] gt1_ceil_bin [2][4];
+  logic [23:0] gt2_floor_bin [2];
+  logic [23:0] gt2_ceil_bin [2];
+  logic [7:0][5:0] rem_floor_row [3];
+  logic [7:0][5:0] rem_ceil_row [3];
+
+  // remainders for the rice parameter as it is and one up
+  logic [2:0]  k_up_value;
+  logic [5:0]  rem_floor_same [3];
+  logic [5:0]  rem_floor_up [3];
+  logic [5:0]  rem_ceil_same [3];
+  logic [5:0]  rem_ceil_up [3];
 
   assign floor_gtk_wide = {3'd0, h_floor_gtk};
   assign ceil_gtk_wide  = {3'd0, h_ceil_gtk};
@@ -434,12 +481,46 @@ module lane (
     end
   end
 
+  always_comb begin
+    for (int pattern = 0; pattern < 4; pattern++) begin
+      for (int b = 0; b < 2; b++) begin
+        sig_by_pattern[pattern][b] = r_sig[g_ctx_t[pattern]][b];
+      end
+    end
+    for (int cs = 0; cs < 2; cs++) begin
+      for (int c1 = 0; c1 < 4; c1++) begin
+        gt1_floor_bin[cs][c1] = r_gt1[cs][c1][g_floor_gt1];
+        gt1_ceil_bin[cs][c1]  = r_gt1[cs][c1][g_floor_ok];
+      end
+      gt2_floor_bin[cs] = r_gt2[cs][g_floor_gt2];
+      gt2_ceil_bin[cs]  = r_gt2[cs][g_floor_gt1];
+    end
+
+    // remainder rows past the greater-1 limit, after a greater-2 flag, before one
+    rem_floor_row[0] = rem_row[1];
+    rem_ceil_row[0]  = rem_row[0];
+    for (int k = 0; k < 8; k++) begin
+      rem_floor_row[1][k] = g_floor_gt1 ? rem_row[2][k] : 6'd1;
+      rem_ceil_row[1][k]  = g_floor_ok ? rem_row[1][k] : 6'd1;
+      rem_floor_row[2][k] = g_floor_gt2 ? rem_row[3][k] : 6'd1;
+      rem_ceil_row[2][k]  = g_floor_gt1 ? rem_row[2][k] : 6'd1;
+    end
+  end
+
+  assign k_up_value = st_k + 3'd1;
+
+  always_comb begin
+    for (int step = 0; step < 3; step++) begin
+      rem_floor_same[step] = rem_floor_row[step][st_k];
+      rem_floor_up[step]   = rem_floor_row[step][k_up_value];
+      rem_ceil_same[step]  = rem_ceil_row[step][st_k];
+      rem_ceil_up[step]    = rem_ceil_row[step][k_up_value];
+    end
+  end
+
   assign h_sub      = h_n[5:4];
-  assign g_sub      = g_n[5:4];
-  assign g_xp       = POS_X[2*g_n[3:0] +: 2];
-  assign g_yp       = POS_Y[2*g_n[3:0] +: 2];
-  assign block_init = g_n == 6'd63;
-  assign sub_init   = g_n[3:0] == 4'hf;
+  assign block_init = g_block_init;
+  assign sub_init   = g_sub_init;
 
   always_comb begin
     for (int d = 0; d < 3; d++) begin
@@ -449,6 +530,7 @@ module lane (
       logic        gtk;
       logic        g1c;
       logic        reach_base;
+      logic        k_up;
       logic        post_seen;
       logic [3:0]  post_csbf;
       logic [1:0]  post_last_sub;
@@ -459,7 +541,7 @@ module lane (
       logic        post_g1last;
       logic        right;
       logic        below;
-      logic [1:0]  ctx_t;
+      logic [1:0]  rem_step;
       logic [23:0] sig0;
       logic [23:0] sig1;
       logic [27:0] first;
@@ -474,7 +556,9 @@ module lane (
       logic [26:0] bypass_ceil;
 
       // decision d at position m = n + 1
-      coded = h_valid && d != 0;
+      // decisions 1 and 2 are only picked at a valid position, so they take
+      // h_valid as set and keep it out of the gather
+      coded = d != 0;
       gt1   = (d == 1) ? h_floor_gt1 : h_floor_ok;
       gt2   = (d == 1) ? h_floor_gt2 : h_floor_gt1;
       gtk   = (d == 1) ? floor_gtk_wide[st_k] : ceil_gtk_wide[st_k];
@@ -489,7 +573,7 @@ module lane (
 
       post_seen     = st_seen || coded;
       post_last_sub = (coded && !st_seen) ? h_sub : st_last_sub;
-      post_csbf     = st_csbf | ({3'd0, coded} << h_sub);
+      post_csbf     = st_csbf | (coded ? h_sub_hot : 4'd0);
       post_g1n      = st_g1n;
       post_c1       = st_c1;
       post_g2       = st_g2;
@@ -503,11 +587,12 @@ module lane (
         end
         post_g2 = st_g2 || gt1;
       end
-      if (coded && reach_base && gtk && st_k != 3'd4) begin
+      k_up          = coded && reach_base && gtk && st_k != 3'd4;
+      if (k_up) begin
         post_k = st_k + 3'd1;
       end
       post_g1last = st_g1last;
-      if (h_valid && h_n[3:0] == 4'h0 && post_csbf[h_sub]) begin
+      if ((h_valid || coded) && h_sub_end && (post_csbf & h_sub_hot) != 4'd0) begin
         post_g1last = post_c1 == 2'd0;
       end
 
@@ -523,46 +608,36 @@ module lane (
       nx_k[d]        = sub_init ? 3'd0 : post_k;
 
       // significance context of n
-      right = (g_sub == 2'd0) ? nx_csbf[d][2] : (g_sub == 2'd1) ? nx_csbf[d][3] : 1'b0;
-      below = (g_sub == 2'd0) ? nx_csbf[d][1] : (g_sub == 2'd2) ? nx_csbf[d][3] : 1'b0;
-      if (right && below) begin
-        ctx_t = 2'd2;
-      end else if (right) begin
-        ctx_t = (g_yp == 2'd0) ? 2'd2 : (g_yp == 2'd1) ? 2'd1 : 2'd0;
-      end else if (below) begin
-        ctx_t = (g_xp == 2'd0) ? 2'd2 : (g_xp == 2'd1) ? 2'd1 : 2'd0;
-      end else begin
-        ctx_t = (g_xp == 2'd0 && g_yp == 2'd0) ? 2'd2 : (3'(g_xp) + 3'(g_yp) < 3'd3) ? 2'd1 : 2'd0;
-      end
-      sig0 = r_sig[ctx_t][0];
-      sig1 = r_sig[ctx_t][1];
+      right = (g_sub_zero && nx_csbf[d][2]) || (g_sub_one && nx_csbf[d][3]);
+      below = (g_sub_zero && nx_csbf[d][1]) || (g_sub_two && nx_csbf[d][3]);
+      sig0  = sig_by_pattern[{below, right}][0];
+      sig1  = sig_by_pattern[{below, right}][1];
 
       rate_zero[d] = nx_seen[d] ? sig0 : 24'd0;
       first        = nx_seen[d] ? {4'd0, sig1} : r_last;
 
       // greater-1, greater-2 and remainder of the floor and ceiling levels
       n_g1c     = !nx_g1n[d][3];
-      gt1_floor = n_g1c ? r_gt1[nx_ctx_low[d]][nx_c1[d]][g_floor_gt1] : 24'd0;
-      gt1_ceil  = n_g1c ? r_gt1[nx_ctx_low[d]][nx_c1[d]][g_floor_ok] : 24'd0;
-      gt2_floor = (n_g1c && !nx_g2[d] && g_floor_gt1) ? r_gt2[nx_ctx_low[d]][g_floor_gt2] : 24'd0;
-      gt2_ceil  = (n_g1c && !nx_g2[d] && g_floor_ok) ? r_gt2[nx_ctx_low[d]][g_floor_gt1] : 24'd0;
-      if (!n_g1c) begin
-        rem_floor = rem_row[1][nx_k[d]];
-        rem_ceil  = rem_row[0][nx_k[d]];
-      end else if (nx_g2[d]) begin
-        rem_floor = g_floor_gt1 ? rem_row[2][nx_k[d]] : 6'd0;
-        rem_ceil  = g_floor_ok ? rem_row[1][nx_k[d]] : 6'd0;
+      gt1_floor = n_g1c ? gt1_floor_bin[nx_ctx_low[d]][nx_c1[d]] : 24'd0;
+      gt1_ceil  = n_g1c ? gt1_ceil_bin[nx_ctx_low[d]][nx_c1[d]] : 24'd0;
+      gt2_floor = (n_g1c && !nx_g2[d] && g_floor_gt1) ? gt2_floor_bin[nx_ctx_low[d]] : 24'd0;
+      gt2_ceil  = (n_g1c && !nx_g2[d] && g_floor_ok) ? gt2_ceil_bin[nx_ctx_low[d]] : 24'd0;
+      rem_step  = !n_g1c ? 2'd0 : nx_g2[d] ? 2'd1 : 2'd2;
+      if (sub_init) begin
+        rem_floor = rem_floor_row[rem_step][0];
+        rem_ceil  = rem_ceil_row[rem_step][0];
+      end else if (k_up) begin
+        rem_floor = rem_floor_up[rem_step];
+        rem_ceil  = rem_ceil_up[rem_step];
       end else begin
-        rem_floor = g_floor_gt2 ? rem_row[3][nx_k[d]] : 6'd0;
-        rem_ceil  = g_floor_gt1 ? rem_row[2][nx_k[d]] : 6'd0;
+        rem_floor = rem_floor_same[rem_step];
+        rem_ceil  = rem_ceil_same[rem_step];
       end
       bypass_floor = {4'd0, g_bypass[rem_floor[2:0]]} + {1'b0, g_bypass[rem_floor[5:3]], 3'd0};
       bypass_ceil  = {4'd0, g_bypass[rem_ceil[2:0]]} + {1'b0, g_bypass[rem_ceil[5:3]], 3'd0};
 
-      rate_floor[d] = {2'd0, first} + {7'd0, g_bypass[1]} + {6'd0, gt1_floor} + {6'd0, gt2_floor}
-                    + {3'd0, bypass_floor};
-      rate_ceil[d]  = {2'd0, first} + {7'd0, g_bypass[1]} + {6'd0, gt1_ceil} + {6'd0, gt2_ceil}
-                    + {3'd0, bypass_ceil};
+      rate_floor[d] = {2'd0, first} + {6'd0, gt1_floor} + {6'd0, gt2_floor} + {3'd0, bypass_floor};
+      rate_ceil[d]  = {2'd0, first} + {6'd0, gt1_ceil} + {6'd0, gt2_ceil} + {3'd0, bypass_ceil};
     end
   end
 
@@ -570,6 +645,9 @@ module lane (
   logic [23:0] sel_zero;
   logic [29:0] sel_floor;
   logic [29:0] sel_ceil;
+  logic [2:0]  spec_fz;
+  logic [2:0]  spec_cz;
+  logic [2:0]  spec_cf;
   logic        less_fz;
   logic        less_cz;
   logic        less_cf;
@@ -578,10 +656,20 @@ module lane (
   assign sel_zero  = (pick_prev == PICK_CEIL) ? h_rate_zero[2] : (pick_prev == PICK_FLOOR) ? h_rate_zero[1] : h_rate_zero[0];
   assign sel_floor = (pick_prev == PICK_CEIL) ? h_rate_floor[2] : (pick_prev == PICK_FLOOR) ? h_rate_floor[1] : h_rate_floor[0];
   assign sel_ceil  = (pick_prev == PICK_CEIL) ? h_rate_ceil[2] : (pick_prev == PICK_FLOOR) ? h_rate_ceil[1] : h_rate_ceil[0];
-  assign less_fz   = $signed(h_diff_fz) + $signed({13'd0, sel_floor}) - $signed({19'd0, sel_zero}) < 43'sd0;
-  assign less_cz   = $signed(h_diff_cz) + $signed({13'd0, sel_ceil}) - $signed({19'd0, sel_zero}) < 43'sd0;
-  assign less_cf   = $signed({{18{h_diff_cf[13]}}, h_diff_cf}) + $signed({2'd0, sel_ceil}) - $signed({2'd0, sel_floor})
-                   < 32'sd0;
+
+  // compares for each previous pick, so that the loop selects single bits
+  for (genvar d = 0; d < 3; d++) begin : g_spec
+    assign spec_fz[d] = $signed(h_diff_fz) + $signed({13'd0, h_rate_floor[d]}) - $signed({19'd0, h_rate_zero[d]})
+                      < 43'sd0;
+    assign spec_cz[d] = $signed(h_diff_cz) + $signed({13'd0, h_rate_ceil[d]}) - $signed({19'd0, h_rate_zero[d]})
+                      < 43'sd0;
+    assign spec_cf[d] = $signed({{18{h_diff_cf[13]}}, h_diff_cf}) + $signed({2'd0, h_rate_ceil[d]})
+                      - $signed({2'd0, h_rate_floor[d]}) < 32'sd0;
+  end
+
+  assign less_fz = (pick_prev == PICK_CEIL) ? spec_fz[2] : (pick_prev == PICK_FLOOR) ? spec_fz[1] : spec_fz[0];
+  assign less_cz = (pick_prev == PICK_CEIL) ? spec_cz[2] : (pick_prev == PICK_FLOOR) ? spec_cz[1] : spec_cz[0];
+  assign less_cf = (pick_prev == PICK_CEIL) ? spec_cf[2] : (pick_prev == PICK_FLOOR) ? spec_cf[1] : spec_cf[0];
 
   always_comb begin
     pick = PICK_ZERO;
@@ -611,10 +699,6 @@ module lane (
   logic [1:0]  tail_last_sub;
   logic        tail_seen;
   logic [23:0] tail_rate [2][2];
-  logic [15:0] level_abs;
-
-  assign level_abs = (pick == PICK_ZERO) ? 16'd0 : (pick == PICK_FLOOR) ? {1'b0, h_floor} : {1'b0, h_floor} + 16'd1;
-
 
   always_ff @(posedge clk_gather) begin
     if (!rst_q_n) begin
@@ -622,24 +706,26 @@ module lane (
     end else begin
       h_valid <= g_valid;
     end
-    h_n          <= g_n;
-    h_neg        <= g_neg;
-    h_floor      <= g_floor;
-    h_floor_ok   <= g_floor_ok;
-    h_ceil_ok    <= g_ceil_ok;
-    h_floor_gt1  <= g_floor_gt1;
-    h_floor_gt2  <= g_floor_gt2;
-    h_floor_gtk  <= g_floor_gtk;
-    h_ceil_gtk   <= g_ceil_gtk;
-    h_dist_zero  <= g_dist_zero;
-    h_dist_floor <= g_dist_floor;
-    h_dist_ceil  <= g_dist_ceil;
-    h_diff_fz    <= {31'd0, g_dist_floor} - {3'd0, g_dist_zero};
-    h_diff_cz    <= {30'd0, g_dist_ceil} - {3'd0, g_dist_zero};
-    h_diff_cf    <= {1'b0, g_dist_ceil} - {2'd0, g_dist_floor};
-    h_rate_zero  <= rate_zero;
-    h_rate_floor <= rate_floor;
-    h_rate_ceil  <= rate_ceil;
+    h_n           <= g_n;
+    h_sub_end     <= g_n[3:0] == 4'h0;
+    h_sub_hot     <= 4'b0001 << g_n[5:4];
+    h_level_floor <= g_neg ? 16'd0 - {1'b0, g_floor} : {1'b0, g_floor};
+    h_level_ceil  <= g_neg ? ~{1'b0, g_floor} : {1'b0, g_floor} + 16'd1;
+    h_floor_ok    <= g_floor_ok;
+    h_ceil_ok     <= g_ceil_ok;
+    h_floor_gt1   <= g_floor_gt1;
+    h_floor_gt2   <= g_floor_gt2;
+    h_floor_gtk   <= g_floor_gtk;
+    h_ceil_gtk    <= g_ceil_gtk;
+    h_dist_zero   <= g_dist_zero;
+    h_dist_floor  <= g_dist_floor;
+    h_dist_ceil   <= g_dist_ceil;
+    h_diff_fz     <= {31'd0, g_dist_floor} - {3'd0, g_dist_zero};
+    h_diff_cz     <= {30'd0, g_dist_ceil} - {3'd0, g_dist_zero};
+    h_diff_cf     <= {1'b0, g_dist_ceil} - {2'd0, g_dist_floor};
+    h_rate_zero   <= rate_zero;
+    h_rate_floor  <= rate_floor;
+    h_rate_ceil   <= rate_ceil;
   end
 
   always_ff @(posedge clk_loop) begin
@@ -665,7 +751,7 @@ module lane (
     // loop to account
     i_n     <= h_n;
     i_first <= h_n == 6'd63;
-    i_level <= h_neg ? 16'd0 - level_abs : level_abs;
+    i_level <= (pick == PICK_ZERO) ? 16'd0 : (pick == PICK_FLOOR) ? h_level_floor : h_level_ceil;
     i_dist  <= (pick == PICK_ZERO) ? h_dist_zero : (pick == PICK_FLOOR) ? {28'd0, h_dist_floor} : {27'd0, h_dist_ceil};
     i_rate  <= (pick == PICK_ZERO) ? {6'd0, sel_zero} : (pick == PICK_FLOOR) ? sel_floor : sel_ceil;
     if (h_valid && h_n == 6'd63) begin

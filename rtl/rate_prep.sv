@@ -209,10 +209,18 @@ module rate_prep #(
   logic [5:0]  conv_index;
   logic [14:0] conv_bits0;
   logic [14:0] conv_bits1;
+  logic        part_valid;
+  logic [5:0]  part_index;
+  logic [23:0] part_low0;
+  logic [22:0] part_high0;
+  logic [23:0] part_low1;
+  logic [22:0] part_high1;
   logic        weight_valid;
   logic [5:0]  weight_index;
   logic [23:0] weight0;
   logic [23:0] weight1;
+  logic [23:0] chain0;
+  logic [23:0] chain1;
   logic        build_done;
 
   assign ready_count = {1'b0, bank_state[0] == BANK_READY} + {1'b0, bank_state[1] == BANK_READY};
@@ -320,18 +328,32 @@ module rate_prep #(
   always_ff @(posedge clk) begin
     if (!rst_q_n) begin
       conv_valid   <= 1'b0;
+      part_valid   <= 1'b0;
       weight_valid <= 1'b0;
     end else begin
       conv_valid   <= byte_take;
-      weight_valid <= conv_valid;
+      part_valid   <= conv_valid;
+      weight_valid <= part_valid;
     end
 
-    conv_index   <= context_index;
-    conv_bits0   <= mps ? FRAC_LPS[sigma] : FRAC_MPS[sigma];
-    conv_bits1   <= mps ? FRAC_MPS[sigma] : FRAC_LPS[sigma];
-    weight_index <= conv_index;
-    weight0      <= 24'(({15'd0, build_lambda} * {16'd0, conv_bits0}) >> 7);
-    weight1      <= 24'(({15'd0, build_lambda} * {16'd0, conv_bits1}) >> 7);
+    conv_index <= context_index;
+    conv_bits0 <= mps ? FRAC_LPS[sigma] : FRAC_MPS[sigma];
+    conv_bits1 <= mps ? FRAC_MPS[sigma] : FRAC_LPS[sigma];
+
+    // lambda times the low and high bytes, added a cycle later
+    part_index <= conv_index;
+    part_low0  <= {8'd0, build_lambda} * {16'd0, conv_bits0[7:0]};
+    part_high0 <= {7'd0, build_lambda} * {16'd0, conv_bits0[14:8]};
+    part_low1  <= {8'd0, build_lambda} * {16'd0, conv_bits1[7:0]};
+    part_high1 <= {7'd0, build_lambda} * {16'd0, conv_bits1[14:8]};
+
+    weight_index <= part_index;
+    weight0      <= 24'(({8'd0, part_high0, 8'd0} + {15'd0, part_low0}) >> 7);
+    weight1      <= 24'(({8'd0, part_high1, 8'd0} + {15'd0, part_low1}) >> 7);
+
+    // own copy for the prefix sums, away from the table load
+    chain0 <= 24'(({8'd0, part_high0, 8'd0} + {15'd0, part_low0}) >> 7);
+    chain1 <= 24'(({8'd0, part_high1, 8'd0} + {15'd0, part_low1}) >> 7);
   end
 
   // rate table, two banks
@@ -380,13 +402,34 @@ module rate_prep #(
   assign prefix_step  = prefix_coord ? 2'(weight_index - 6'd30) : 2'(weight_index - 6'd27);
   assign bypass_rate  = {7'd0, build_lambda, 4'd0};
   assign prefix_base  = (prefix_step == 2'd0) ? 27'd0 : prefix_sum;
-  assign prefix_low   = prefix_base + {3'd0, weight0} + ((prefix_step == 2'd2) ? bypass_rate : 27'd0);
-  assign prefix_high  = prefix_base + {3'd0, weight1} + ((prefix_step == 2'd2) ? bypass_rate : {3'd0, weight0});
+  assign prefix_low   = prefix_base + {3'd0, chain0} + ((prefix_step == 2'd2) ? bypass_rate : 27'd0);
+  assign prefix_high  = prefix_base + {3'd0, chain1} + ((prefix_step == 2'd2) ? bypass_rate : {3'd0, chain0});
 
   always_ff @(posedge clk) begin
     if (prefix_write) begin
-      prefix_sum <= prefix_base + {2'd0, weight1, 1'b0};
+      prefix_sum <= prefix_base + {2'd0, chain1, 1'b0};
     end
+  end
+
+  // the sums are registered once before they fan out to the prefix groups
+  logic        store_write;
+  logic        store_bank;
+  logic        store_coord;
+  logic [1:0]  store_step;
+  logic [26:0] store_low;
+  logic [26:0] store_high;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q_n) begin
+      store_write <= 1'b0;
+    end else begin
+      store_write <= prefix_write;
+    end
+    store_bank  <= build_bank;
+    store_coord <= prefix_coord;
+    store_step  <= prefix_step;
+    store_low   <= prefix_low;
+    store_high  <= prefix_high;
   end
 
   for (genvar b = 0; b < 2; b++) begin : g_prefix_bank
@@ -396,7 +439,7 @@ module rate_prep #(
 
         clock_gate u_gate (
           .clk        (clk),
-          .enable     (prefix_write && build_bank == 1'(b) && prefix_coord == 1'(c) && prefix_step == 2'(q)),
+          .enable     (store_write && store_bank == 1'(b) && store_coord == 1'(c) && store_step == 2'(q)),
           .test_enable(scan_en),
           .gated_clk  (step_clk)
         );
@@ -405,8 +448,8 @@ module rate_prep #(
         logic [26:0] high;
 
         always_ff @(posedge step_clk) begin
-          low  <= prefix_low;
-          high <= prefix_high;
+          low  <= store_low;
+          high <= store_high;
         end
 
         assign prefix_table[b][c][2*q]   = low;

@@ -26,33 +26,10 @@ module xform #(
   output logic [8*LANES-1:0]  blk_mvbits
 );
 
-  function automatic logic signed [25:0] times18(logic signed [25:0] v);
-    return (v <<< 4) + (v <<< 1);
-  endfunction
-
-  function automatic logic signed [25:0] times36(logic signed [25:0] v);
-    return (v <<< 5) + (v <<< 2);
-  endfunction
-
-  function automatic logic signed [25:0] times50(logic signed [25:0] v);
-    return (v <<< 5) + (v <<< 4) + (v <<< 1);
-  endfunction
-
-  function automatic logic signed [25:0] times75(logic signed [25:0] v);
-    return (v <<< 6) + (v <<< 3) + (v <<< 1) + v;
-  endfunction
-
-  function automatic logic signed [25:0] times83(logic signed [25:0] v);
-    return (v <<< 6) + (v <<< 4) + (v <<< 1) + v;
-  endfunction
-
-  function automatic logic signed [25:0] times89(logic signed [25:0] v);
-    return (v <<< 6) + (v <<< 4) + (v <<< 3) + v;
-  endfunction
-
   logic                     rst_q_n;
   logic                     ctrl_clk;
   logic                     stage_a_clk;
+  logic                     stage_m_clk;
   logic                     stage_b_clk;
   logic                     drain_clk;
   logic                     desc_clk;
@@ -74,6 +51,8 @@ module xform #(
 
   // operands and butterfly
   logic signed [15:0]       operand [8];
+  logic [15:0]              column [8];
+  logic [7:0]               forward;
   logic signed [16:0]       even_in [4];
   logic signed [16:0]       odd_in [4];
 
@@ -87,15 +66,35 @@ module xform #(
   logic signed [16:0]       a_even [4];
   logic signed [16:0]       a_odd [4];
 
-  // stage a to b
-  logic signed [25:0]       e0;
-  logic signed [25:0]       e1;
-  logic signed [25:0]       e2;
-  logic signed [25:0]       e3;
-  logic signed [25:0]       o0;
-  logic signed [25:0]       o1;
-  logic signed [25:0]       o2;
-  logic signed [25:0]       o3;
+  // stage m, second butterfly and odd products
+  logic                     m_valid;
+  logic                     m_row;
+  logic [2:0]               m_index;
+  logic                     m_buf;
+  logic [1:0]               m_lane;
+  logic                     m_end;
+  logic signed [18:0]       m_even_sum [2];
+  logic signed [18:0]       m_even_diff [2];
+  logic signed [20:0]       m_even_three [2];
+  logic signed [22:0]       m_even_nine [2];
+  logic signed [24:0]       m_odd_89 [4];
+  logic signed [24:0]       m_odd_75 [4];
+  logic signed [23:0]       m_odd_50 [4];
+  logic signed [22:0]       m_odd_18 [4];
+
+  // stage m to b
+  logic signed [25:0]       ee0;
+  logic signed [25:0]       ee1;
+  logic signed [25:0]       eo0;
+  logic signed [25:0]       eo1;
+  logic signed [25:0]       eo0_three;
+  logic signed [25:0]       eo1_three;
+  logic signed [25:0]       eo0_nine;
+  logic signed [25:0]       eo1_nine;
+  logic signed [25:0]       o89 [4];
+  logic signed [25:0]       o75 [4];
+  logic signed [25:0]       o50 [4];
+  logic signed [25:0]       o18 [4];
   logic signed [25:0]       rounding;
   logic signed [25:0]       sum [8];
 
@@ -155,13 +154,14 @@ module xform #(
 
   // slot schedule
   assign row_issue = ~col_slot & ~rows_done[3] & row_valid;
-  assign col_room  = 5'(stage_count) + (a_valid && !a_row ? 5'd2 : 5'd0) + (b_valid && !b_row ? 5'd2 : 5'd0) <= 5'd6;
+  assign col_room  = 5'(stage_count) + (a_valid && !a_row ? 5'd2 : 5'd0) + (m_valid && !m_row ? 5'd2 : 5'd0)
+                   + (b_valid && !b_row ? 5'd2 : 5'd0) <= 5'd6;
   assign col_issue = col_slot & ~cols_done[3] & col_room;
   assign phase_end = col_slot & rows_done[3] & (cols_done[3] | (cols_done == 4'd7 & col_issue));
   assign row_take  = row_issue;
 
-  // a column reads the buffer one edge after the last row landed in it,
-  // because a phase always begins with a row slot
+  // a phase always begins with a row slot, so the first column meets the
+  // last row of the phase before in stage b and takes it from there
   always_ff @(posedge ctrl_clk) begin
     if (!rst_q_n) begin
       col_slot  <= 1'b0;
@@ -196,7 +196,9 @@ module xform #(
 
   // operand select
   for (genvar i = 0; i < 8; i++) begin : g_operand
-    assign operand[i] = col_slot ? tbuf[~row_buf][i][cols_done[2:0]] : 16'(signed'(row_data[11*i +: 11]));
+    assign forward[i] = b_valid && b_row && b_buf != row_buf && b_index == 3'(i);
+    assign column[i]  = forward[i] ? result[cols_done[2:0]] : tbuf[~row_buf][i][cols_done[2:0]];
+    assign operand[i] = col_slot ? column[i] : 16'(signed'(row_data[11*i +: 11]));
   end
 
   for (genvar i = 0; i < 4; i++) begin : g_butterfly
@@ -227,27 +229,67 @@ module xform #(
     a_odd   <= odd_in;
   end
 
-  // even and odd parts
-  assign rounding = a_row ? 26'sd8 : 26'sd256;
-  assign e0       = 26'(a_even[0]);
-  assign e1       = 26'(a_even[1]);
-  assign e2       = 26'(a_even[2]);
-  assign e3       = 26'(a_even[3]);
-  assign o0       = 26'(a_odd[0]);
-  assign o1       = 26'(a_odd[1]);
-  assign o2       = 26'(a_odd[2]);
-  assign o3       = 26'(a_odd[3]);
+  // stage m
+  clock_gate u_gate_stage_m (
+    .clk        (clk),
+    .enable     (adv_xform),
+    .test_enable(scan_en),
+    .gated_clk  (stage_m_clk)
+  );
 
-  // the even part is written out from the first butterfly, so that each
-  // output is one adder tree without a carry chain in front of it
-  assign sum[0] = ((e0 + e1 + e2 + e3) <<< 6) + rounding;
-  assign sum[4] = ((e0 - e1 - e2 + e3) <<< 6) + rounding;
-  assign sum[2] = times83(e0) + times36(e1) - times36(e2) - times83(e3) + rounding;
-  assign sum[6] = times36(e0) - times83(e1) + times83(e2) - times36(e3) + rounding;
-  assign sum[1] = times89(o0) + times75(o1) + times50(o2) + times18(o3) + rounding;
-  assign sum[3] = times75(o0) - times18(o1) - times89(o2) - times50(o3) + rounding;
-  assign sum[5] = times50(o0) - times89(o1) + times18(o2) + times75(o3) + rounding;
-  assign sum[7] = times18(o0) - times50(o1) + times75(o2) - times89(o3) + rounding;
+  always_ff @(posedge stage_m_clk) begin
+    if (!rst_q_n) begin
+      m_valid <= 1'b0;
+    end else begin
+      m_valid <= a_valid;
+    end
+    m_row          <= a_row;
+    m_index        <= a_index;
+    m_buf          <= a_buf;
+    m_lane         <= a_lane;
+    m_end          <= a_end;
+    for (int i = 0; i < 2; i++) begin
+      m_even_sum[i]   <= 19'(a_even[i]) + 19'(a_even[3-i]);
+      m_even_diff[i]  <= 19'(a_even[i]) - 19'(a_even[3-i]);
+      m_even_three[i] <= (21'(a_even[i]) <<< 1) + 21'(a_even[i]) - (21'(a_even[3-i]) <<< 1) - 21'(a_even[3-i]);
+      m_even_nine[i]  <= (23'(a_even[i]) <<< 3) + 23'(a_even[i]) - (23'(a_even[3-i]) <<< 3) - 23'(a_even[3-i]);
+    end
+    for (int i = 0; i < 4; i++) begin
+      m_odd_89[i] <= (25'(a_odd[i]) <<< 6) + (25'(a_odd[i]) <<< 4) + (25'(a_odd[i]) <<< 3) + 25'(a_odd[i]);
+      m_odd_75[i] <= (25'(a_odd[i]) <<< 6) + (25'(a_odd[i]) <<< 3) + (25'(a_odd[i]) <<< 1) + 25'(a_odd[i]);
+      m_odd_50[i] <= (24'(a_odd[i]) <<< 5) + (24'(a_odd[i]) <<< 4) + (24'(a_odd[i]) <<< 1);
+      m_odd_18[i] <= (23'(a_odd[i]) <<< 4) + (23'(a_odd[i]) <<< 1);
+    end
+  end
+
+  // output sums
+  assign rounding  = m_row ? 26'sd8 : 26'sd256;
+  assign ee0       = 26'(m_even_sum[0]);
+  assign ee1       = 26'(m_even_sum[1]);
+  assign eo0       = 26'(m_even_diff[0]);
+  assign eo1       = 26'(m_even_diff[1]);
+  assign eo0_three = 26'(m_even_three[0]);
+  assign eo1_three = 26'(m_even_three[1]);
+  assign eo0_nine  = 26'(m_even_nine[0]);
+  assign eo1_nine  = 26'(m_even_nine[1]);
+
+  for (genvar i = 0; i < 4; i++) begin : g_odd
+    assign o89[i] = 26'(m_odd_89[i]);
+    assign o75[i] = 26'(m_odd_75[i]);
+    assign o50[i] = 26'(m_odd_50[i]);
+    assign o18[i] = 26'(m_odd_18[i]);
+  end
+
+  // each output is written as one flat sum, so that it stays one adder tree
+  // (83 = 64 + 16 + 3, 36 = 4 * 9)
+  assign sum[0] = (ee0 <<< 6) + (ee1 <<< 6) + rounding;
+  assign sum[4] = (ee0 <<< 6) - (ee1 <<< 6) + rounding;
+  assign sum[2] = (eo0 <<< 6) + (eo0 <<< 4) + eo0_three + (eo1_nine <<< 2) + rounding;
+  assign sum[6] = (eo0_nine <<< 2) - (eo1 <<< 6) - (eo1 <<< 4) - eo1_three + rounding;
+  assign sum[1] = o89[0] + o75[1] + o50[2] + o18[3] + rounding;
+  assign sum[3] = o75[0] - o18[1] - o89[2] - o50[3] + rounding;
+  assign sum[5] = o50[0] - o89[1] + o18[2] + o75[3] + rounding;
+  assign sum[7] = o18[0] - o50[1] + o75[2] - o89[3] + rounding;
 
   // stage b, shifted results
   // with 11-bit residuals both passes stay within 16 bits after the shift
@@ -264,15 +306,15 @@ module xform #(
     if (!rst_q_n) begin
       b_valid <= 1'b0;
     end else begin
-      b_valid <= a_valid;
+      b_valid <= m_valid;
     end
-    b_row   <= a_row;
-    b_index <= a_index;
-    b_buf   <= a_buf;
-    b_lane  <= a_lane;
-    b_end   <= a_end;
+    b_row   <= m_row;
+    b_index <= m_index;
+    b_buf   <= m_buf;
+    b_lane  <= m_lane;
+    b_end   <= m_end;
     for (int v = 0; v < 8; v++) begin
-      result[v] <= a_row ? sum[v][19:4] : sum[v][24:9];
+      result[v] <= m_row ? sum[v][19:4] : sum[v][24:9];
     end
   end
 
