@@ -18,7 +18,7 @@ include tools/tools.mk
 
 COMMON := flow/common.tcl flow/settings.tcl constraints/func.sdc
 
-.PHONY: ci all synth floorplan pdn gpl place picture equivalence check-floorplan check-floorplan-bad check-guards clean FORCE
+.PHONY: ci signoff all synth floorplan pdn gpl place picture equivalence check-floorplan check-floorplan-bad check-guards clean FORCE
 all: place picture check-floorplan
 
 # a stage runs again when the content of its inputs changes: each keeps the sums of what it read
@@ -151,9 +151,19 @@ check-guards: $(FLOW_DIR)/2_floorplan.odb
 ci:
 	scripts/ci.sh
 
+# the whole build to GDS, the sign-off command and the project's own checks
+SIGNOFF_CORES ?= 6
+signoff:
+	$(MAKE) gds views final-timing clock-report
+	status=0; \
+	$(MAKE) own-checks || status=1; \
+	signoff run signoff/clary_fdu.toml -j $(SIGNOFF_CORES) || status=1; \
+	exit $$status
+
 clean:
 	rm -rf build/synth build/flow build/equivalence
 
 FORCE:
 -include tools/route_tools.mk
 -include flow/route.mk
+-include flow/checks.mk

@@ -1,0 +1,21 @@
+Clary-FDU runs
+==============
+
+One row for each run that decided something. Timing is at SS with 5%
+derate and 30 ps uncertainty for setup, and hold is the worse of SS and FF.
+Placed figures use ideal clocks. Each run has a record of its own.
+
+=== ============================ ============ ========= ========= ======== =========== ====== ========= ===================================
+Run Design                       Stage        WNS (ps)  TNS (ps)  Hold     Overflow    DRC    Area      Outcome
+=== ============================ ============ ========= ========= ======== =========== ====== ========= ===================================
+R01 4 lanes, LVT                 synthesis    n/a       n/a       n/a      n/a         n/a    82,082    three lanes (r01_first_synthesis)
+                                                                                              cells
+R02 3 lanes, LVT                 placement    -150.9    -56,294   n/a      n/a         n/a    56%       SLVT added (r02_placement_vt)
+R02 3 lanes, LVT and SLVT        placement    -33.2     -450      n/a      n/a         n/a    58%       RTL retimed (r02_placement_vt)
+R03 retimed RTL                  placement    0         0         n/a      n/a         n/a    54%       17.4% SLVT (r03_retimed_rtl)
+R03 retimed RTL                  global route +15.8     0         +7.1     0 short     n/a    54%       detailed route waits for R04
+R04 before retiming, memories    detailed     n/a       n/a       n/a      n/a         1,378  n/a       memories unturned
+    turned                       route                                                 pins             (r04_memory_pin_access)
+R04 before retiming, memories    sign-off     -184      n/a       met      0           24,279 n/a       power-grid vias changed
+    unturned                     DRC                                                                    (r04_memory_pin_access)
+=== ============================ ============ ========= ========= ======== =========== ====== ========= ===================================
