@@ -42,3 +42,19 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# ring to core crossing
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request"]
+reason = "four-phase request from the ring, taken by a two-flop synchroniser on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.ack", "u_ring.need"]
+reason = "acknowledge and set-needed levels from the core, each taken by a two-flop synchroniser on ring_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.update_reg*"]
+reason = "the update registers hold still from the request until the acknowledge returns, and the core copies them only when the synchronised request is new"
