@@ -1,0 +1,2 @@
+# simulator of the scan and reset checks: four states, cell models without timing
+CHECK_SIM := poppy sim -nospecify --threads $(THREADS) --seed 1
