@@ -160,6 +160,11 @@ module lvl_out #(
     for (int i = 0; i < 3; i++) begin
       slot[i] <= slot_next[i];
     end
+
+    // framing outputs are known from reset on, like lvl_valid
+    if (!rst_n) begin
+      slot[0][66:64] <= 3'd0;
+    end
   end
 
   assign lvl_data = slot[0][63:0];

@@ -92,11 +92,11 @@ module xprop_tb;
       @(negedge clk);
       edge_count++;
 
-      // ready and valid fall on the first edge of the reset; the beat fields count only with lvl_valid
+      // ready, valid and the framing outputs are set on the first edge of the reset
       expect_known("res_ready", res_ready, edge_count);
       expect_known("ctx_ready", ctx_ready, edge_count);
       expect_known("lvl_valid", lvl_valid, edge_count);
-      if (lvl_valid === 1'b1) expect_known("lvl_last and lvl_cand", {lvl_last, lvl_cand}, edge_count);
+      expect_known("lvl_last and lvl_cand", {lvl_last, lvl_cand}, edge_count);
 
       // the pass-through registers are on no reset
       if (edge_count >= 3) begin
