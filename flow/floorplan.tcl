@@ -36,6 +36,35 @@ set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set x0 $core_margin
 set y0 $core_margin
+
+# memory pins, 48 nm apart on the west edge, must land on M4 tracks (0.012 + k * 0.048 um) or the
+# router finds no access to them. The north row is flipped, so its pins sit a fixed distance below
+# the core edge, and the core grows by whole rows until every north memory is on the tracks.
+proc first_pin_centre {master} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    set box [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  error "floorplan: [$master getName] has no signal pin"
+}
+set north_pins {}
+foreach inst $macros {
+  if {[regexp {u_coef_mem|u_snap_store} [$inst getName]]} {
+    lappend north_pins [lindex [first_pin_centre [$inst getMaster]] 1]
+  }
+}
+set rows [expr {round($core_height / $row_height)}]
+for {set extra 0} {$extra < 8} {incr extra} {
+  set top [dbu [expr {$y0 + ($rows + $extra) * $row_height}]]
+  set aligned 1
+  foreach pin_y $north_pins {
+    if {($top - $pin_y - 12) % 48} { set aligned 0 }
+  }
+  if {$aligned} break
+}
+if {!$aligned} { error "floorplan: no core height puts the north memory pins on M4 tracks" }
+set core_height [expr {($rows + $extra) * $row_height}]
 set x1 [expr {$x0 + $core_width}]
 set y1 [expr {$y0 + $core_height}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
@@ -107,40 +136,52 @@ foreach inst $macros {
 }
 set lane_pitch [expr {($lane_x1 - $lane_x0) / $lanes}]
 
-proc place_macro_at {inst orient x y} {
-  $inst setOrient $orient
+# memories keep their pins on a side edge, turned towards the logic of their own lane
+proc place_memory {inst row pins x} {
+  $inst setOrient [dict get {north,W MX north,E R180 south,W R0 south,E MY} $row,$pins]
   $inst setLocation 0 0
   set box [$inst getBBox]
-  $inst setLocation [expr {[dbu $x] - [$box xMin]}] [expr {[dbu $y] - [$box yMin]}]
+  set x [expr {[dbu $x] - [$box xMin]}]
+  if {$row eq "north"} {
+    set y [expr {[dbu $::y1] - [$box yMax]}]
+  } else {
+    set y [expr {[dbu $::y0] - [$box yMin]}]
+  }
+  $inst setLocation $x $y
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+    set pin [$iterm getBBox]
+    set centre [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    $inst setLocation [expr {$x + 12 + round(($centre - 12) / 48.0) * 48 - $centre}] $y
+    break
+  }
   $inst setPlacementStatus FIRM
 }
 
 # coefficient memories hug the outer side of their lane to leave the north centre free
-set coef_east_edge {}
+set middle [expr {($lanes - 1) / 2.0}]
 set snapshot {}
 foreach inst $macros {
   set name [$inst getName]
-  set master [$inst getMaster]
-  set width [um [$master getHeight]]
-  set height [um [$master getWidth]]
+  set width [um [[$inst getMaster] getWidth]]
   if {[regexp {u_lane\W*(\d+)} $name -> lane]} {
     set lane_left [expr {$lane_x0 + $lane * $lane_pitch}]
-    set middle [expr {($lanes - 1) / 2.0}]
+    set lane_centre [expr {$lane_left + $lane_pitch / 2}]
     if {[string match *u_coef_mem* $name]} {
       if {$lane < $middle} {
-        set x [expr {$lane_left + 1.0}]
+        place_memory $inst north E [expr {$lane_left + 1.0}]
       } elseif {$lane > $middle} {
-        set x [expr {$lane_left + $lane_pitch - 1.0 - $width}]
+        set coef_east $inst
+        place_memory $inst north W [expr {$lane_left + $lane_pitch - 1.0 - $width}]
       } else {
-        set x [expr {$lane_left + ($lane_pitch - $width) / 2}]
-      }
-      place_macro_at $inst R90 $x [expr {$y1 - $height}]
-      if {$lane > $middle && ($coef_east_edge eq "" || $x < $coef_east_edge)} {
-        set coef_east_edge $x
+        place_memory $inst north W $lane_centre
       }
     } elseif {[string match *u_level_mem* $name]} {
-      set x [expr {$lane_left + ($lane_pitch - $width) / 2}]
-      place_macro_at $inst R270 $x $y0
+      if {$lane < $middle} {
+        place_memory $inst south E [expr {$lane_centre - $width}]
+      } else {
+        place_memory $inst south W $lane_centre
+      }
     } else {
       error "floorplan: no place for macro $name"
     }
@@ -151,10 +192,20 @@ foreach inst $macros {
   }
 }
 if {$snapshot eq ""} { error "floorplan: snapshot memory not found" }
-set width [um [[$snapshot getMaster] getHeight]]
-set height [um [[$snapshot getMaster] getWidth]]
-set snapshot_x [expr {$coef_east_edge - 1.0 - $width}]
-place_macro_at $snapshot R90 $snapshot_x [expr {$y1 - $height}]
+set width [um [[$snapshot getMaster] getWidth]]
+set snapshot_x [expr {[um [[$coef_east getBBox] xMin]] - $macro_channel - 1.0 - $width}]
+place_memory $snapshot north W $snapshot_x
+
+# every memory pin on an M4 track and an M5 track
+foreach inst $macros {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+    set pin [$iterm getBBox]
+    if {(([$pin xMin] + [$pin xMax]) / 2 - 12) % 48 || (([$pin yMin] + [$pin yMax]) / 2 - 12) % 48} {
+      error "floorplan: [$iterm getName] at ([$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]) misses the M4 and M5 tracks"
+    }
+  }
+}
 
 fault_hook MACROS
 
@@ -174,8 +225,8 @@ proc pin_side {inst} {
       }
     }
   }
-  set turn [dict get {R0 {W W E E S S N N} R90 {W S S E E N N W} R180 {W E E W S N N S} R270 {W N N E E S S W}} \
-    [$inst getOrient]]
+  set turn [dict get {R0 {W W E E S S N N} R90 {W S S E E N N W} R180 {W E E W S N N S} R270 {W N N E E S S W}
+    MY {W E E W S S N N} MX {W W E E S N N S}} [$inst getOrient]]
   return [lsort [lmap side [dict keys $sides] { dict get $turn $side }]]
 }
 set channel [dbu $macro_channel]
@@ -248,7 +299,8 @@ set ctx_pins [concat ctx_valid [bus ctx_data [port_width ctx_data]] [bus ctx_slo
 set res_span [expr {[llength $res_pins] * $pin_pitch_north}]
 place_group $res_pins north [expr {$centre - 1.0 - $res_span / 2}] $pin_pitch_north M5
 place_group {clk} north $centre $pin_pitch_north M5
-place_group $ctx_pins north [expr {$snapshot_x + $width / 2}] $pin_pitch_north M5
+set snapshot_box [$snapshot getBBox]
+place_group $ctx_pins north [um [expr {([$snapshot_box xMin] + [$snapshot_box xMax]) / 2}]] $pin_pitch_north M5
 place_group {rst_n ring_clk ring_rst_n ring_shift ring_update ring_in ring_out} north \
   [expr {$lane_x0 + $lane_pitch / 2}] $pin_pitch_north M5
 

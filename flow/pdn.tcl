@@ -14,29 +14,30 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+
+# M8 straps run along the rails, so each lies midway between two rails, narrow enough to clear the
+# via stacks on both
+set block [ord::get_db_block]
+set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / [$block getDbUnitsPerMicron]}]
+set strap_m8_rows [expr {round($strap_m8_pitch / $row_height / 2)}]
+add_pdn_stripe -grid core -layer M8 -width $strap_m8_width -pitch [expr {2 * $strap_m8_rows * $row_height}] \
+  -offset [expr {($strap_m8_first_row + 0.5) * $row_height}] \
+  -spacing [expr {($strap_m8_rows - 1) * $row_height - $strap_m8_width}]
 add_pdn_stripe -grid core -layer M9 -width $strap_m9_width -pitch $strap_m9_pitch \
   -offset [expr {$strap_m9_pitch / 4}] -spacing [expr {$strap_m9_pitch / 2 - $strap_m9_width}]
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9}
-pdngen
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $stack_cut_pitch
 
-# rails meet M9 only, since pdngen sees rails under parallel M8 straps as unconnected channels
-pdngen -reset
-set_voltage_domain -name CORE -power VDD -ground VSS
-define_pdn_grid -name below -existing
-define_pdn_grid -name upper -voltage_domains CORE -pins M9
-add_pdn_stripe -grid upper -layer M8 -width $strap_m8_width -pitch $strap_m8_pitch \
-  -offset [expr {$strap_m8_pitch / 4}] -spacing [expr {$strap_m8_pitch / 2 - $strap_m8_width}]
-add_pdn_stripe -grid upper -layer M9 -width $strap_m9_width -pitch $strap_m9_pitch \
-  -offset [expr {$strap_m9_pitch / 4}] -spacing [expr {$strap_m9_pitch / 2 - $strap_m9_width}]
-add_pdn_connect -grid upper -layers {M8 M9} -cut_pitch 0.114
+# narrow stacks keep M5 and M7 under their maximum widths, and the pitch keeps V6 and V8 apart
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $stack_cut_pitch -max_columns $stack_columns
 
-# memories: their M4 supply bars reach the straps through local M8 bars
+# memories: their M4 supply bars run east-west, so M5 straps across them reach the M8 straps
 define_pdn_grid -name memories -macro -cells {fakeregfile_64x64 fakeram7_128x64} \
   -halo {1 1 1 1} -voltage_domains CORE
-add_pdn_stripe -grid memories -layer M8 -width 0.8 -pitch 4.0 -offset 1.0 -spacing 1.2
-add_pdn_connect -grid memories -layers {M4 M8}
-add_pdn_connect -grid memories -layers {M8 M9} -cut_pitch 0.114
+add_pdn_stripe -grid memories -layer M5 -width $memory_strap_width -pitch $memory_strap_pitch \
+  -offset $memory_strap_offset -spacing [expr {$memory_strap_pitch / 2 - $memory_strap_width}]
+add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_columns $stack_columns
 pdngen
 fault_hook GRID
 

@@ -32,7 +32,8 @@ set route_threads 8
 set route_iterations 64
 
 # fill
-set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# the filler placer matches the threshold flavour of the neighbours, so gaps between SLVT cells need SL fillers
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set extraction_rules $platform/rcx_patterns.rules
 
 # views

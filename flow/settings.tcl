@@ -22,10 +22,16 @@ set tap_halo 2
 
 # power grid
 set rail_width 0.018
-set strap_m8_width 1.6
-set strap_m8_pitch 20.0
+set strap_m8_width 0.1
+set strap_m8_pitch 21.6
+set strap_m8_first_row 10
 set strap_m9_width 1.6
 set strap_m9_pitch 20.0
+set stack_cut_pitch 0.114
+set stack_columns 4
+set memory_strap_width 0.216
+set memory_strap_pitch 4.0
+set memory_strap_offset 1.0
 
 # placement
 # flops and clock gates stay LVT, and cells without a scan twin stay out

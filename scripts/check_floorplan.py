@@ -143,6 +143,13 @@ def read_def(path):
         for at, word in enumerate(words):
             if word in ("ROUTED", "NEW", "FIXED") and at + 1 < len(words):
                 layout["signal_layers"].add(words[at + 1])
+    layout["regions"] = {}
+    try:
+        for words in statements(path, "REGIONS"):
+            numbers = [int(word) for word in words[2:] if re.fullmatch(r"-?\d+", word)]
+            layout["regions"][words[1]] = tuple(numbers[:4])
+    except ValueError:
+        pass
     try:
         for words in statements(path, "SPECIALNETS"):
             for at, word in enumerate(words):
@@ -196,6 +203,13 @@ def check_layout(report, label, layout, masters, settings, start):
     channel = float(settings["macro_channel"]) * dbu
     boxes = []
     lane_x = {}
+
+    # lanes are equal columns between the pass-through fences, each a channel away from its fence
+    lane_x0 = layout["regions"]["pass_west"][2] + channel if "pass_west" in layout["regions"] else core[0]
+    lane_x1 = layout["regions"]["pass_east"][0] - channel if "pass_east" in layout["regions"] else core[2]
+    lanes = 1 + max((int(match.group(1)) for match in (re.search(r"u_lane\W*(\d+)", name) for name, _, _ in macros)
+                     if match), default=0)
+    lane_pitch = (lane_x1 - lane_x0) / lanes
     for name, component, master in macros:
         if component["place"] is None:
             report.check("macro_placed", False, f"{label}: {name} is not placed")
@@ -217,16 +231,23 @@ def check_layout(report, label, layout, masters, settings, start):
         inside = box[0] >= core[0] and box[1] >= core[1] and box[2] <= core[2] and box[3] <= core[3]
         report.check("macro_inside", inside, f"{label}: {name} at ({mx / dbu:.2f}, {my / dbu:.2f}) {orient}")
         lane = re.search(r"u_lane\W*(\d+)", name)
-        if "u_coef_mem" in name:
-            want, edge = "S", box[3] == core[3]
+        # pins on the side edge that faces the lane centre, or the core centre for the snapshot memory
+        if lane:
+            centre = lane_x0 + (int(lane.group(1)) + 0.5) * lane_pitch
+            target = f"lane {lane.group(1)} centre"
+        else:
+            centre = (core[0] + core[2]) / 2
+            target = "core centre"
+        want = "E" if (box[0] + box[2]) / 2 < centre else "W"
+        if "u_coef_mem" in name or "u_snap_store" in name:
+            edge = box[3] == core[3]
         elif "u_level_mem" in name:
-            want, edge = "N", box[1] == core[1]
-        elif "u_snap_store" in name:
-            want, edge = "S", box[3] == core[3]
+            edge = box[1] == core[1]
         else:
             want, edge = None, False
         report.check("macro_orientation", sides == {want},
-                     f"{label}: {name} pins face {''.join(sorted(sides))}, aim {want}")
+                     f"{label}: {name} {orient} pins face {''.join(sorted(sides))}, "
+                     f"aim {want} towards the {target} at {centre / dbu:.2f} um")
         report.check("macro_flush", edge, f"{label}: {name} flush with its core edge")
         if lane and ("u_coef_mem" in name or "u_level_mem" in name):
             lane_x.setdefault("u_coef_mem" if "u_coef_mem" in name else "u_level_mem", []).append(
