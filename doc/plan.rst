@@ -377,13 +377,13 @@ then has seven macros: two for each lane and the snapshot memory.
 Memories
 ~~~~~~~~
 
-========================== ================== =========== ==============
-Instance                   Macro              Organisation Use
-========================== ================== =========== ==============
-u_lane[k].u_coef_mem       fakeregfile_64x64  64 x 64 1R1W coefficients
-u_lane[k].u_level_mem      fakeregfile_64x64  64 x 64 1R1W chosen levels
-u_snap_store.u_snap_mem    fakeram7_128x64    128 x 64 1RW snapshots
-========================== ================== =========== ==============
+============================ ================== ============== ==============
+Instance                     Macro              Organisation   Use
+============================ ================== ============== ==============
+u_lane[k].u_core.u_coef_mem  fakeregfile_64x64  64 x 64, 1R1W  coefficients
+u_lane[k].u_core.u_level_mem fakeregfile_64x64  64 x 64, 1R1W  chosen levels
+u_snap_store.u_snap_mem      fakeram7_128x64    128 x 64, 1RW  snapshots
+============================ ================== ============== ==============
 
 Every macro sits behind a wrapper, which holds the behavioural model used in
 simulation. The snapshot memory has one port, so reads for the next block

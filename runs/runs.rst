@@ -18,7 +18,7 @@ R04 before retiming, memories    detailed     n/a       n/a       n/a      n/a  
     turned                       route                                                 pins             (r04_memory_pin_access)
 R04 before retiming, memories    sign-off     -184      n/a       met      0           24,279 n/a       power-grid vias changed
     unturned                     DRC                                                                    (r04_memory_pin_access)
-R05 retimed RTL, memories       ECO          +15.0     0         +7.7     0 short     0      51.8%     routed, DRC clean
+R05 retimed RTL, memories        ECO          +15.0     0         +7.7     0 short     0      51.8%     routed, DRC clean
     unturned, one-pass grid                                                                     start     (r05_routed_layout)
 R06 layout of R05                sign-off     +21.8     0         +7.6     0           0      13,982    IR drop 40.8% fails
                                                                                               um2 cells (r06_first_signoff)

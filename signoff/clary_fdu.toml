@@ -58,3 +58,8 @@ reason = "acknowledge and set-needed levels from the core, each taken by a two-f
 scheme = "qualified"
 from = ["u_ring.update_reg*"]
 reason = "the update registers hold still from the request until the acknowledge returns, and the core copies them only when the synchronised request is new"
+
+# register names that synthesis writes otherwise than the RTL reader
+[[retimed]]
+registers = ["u_lane*.u_core.h_rate_floor*", "u_lane*.u_core.g_rem*", "u_lane*.u_core.pick_prev*", "u_lane*.u_core.g_floor_gtk*", "u_lane*.u_core.g_ceil_gtk*", "u_lane*.u_core.floor_gtk_wide*", "u_lane*.u_core.ceil_gtk_wide*"]
+reason = "synthesis names each bit of these two-dimensional lane registers by both indices and merges the Rice threshold flags into their users, while the RTL reader flattens the arrays; the equivalence job of the landing checks proves the placed netlist equal to the RTL"
