@@ -106,7 +106,7 @@ positions in reverse scan, from n = 63 down to n = 0.
 Quantiser and distortion
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-For a coefficient c, with a = |c| (at most 32768)::
+For a coefficient c, with a = ``abs(c)`` (at most 32768)::
 
     q   = a * scale
     q6  = min(q >> qshift, 2097087)
@@ -428,12 +428,12 @@ and each acts on its own domain alone. A reset must last at least three
 cycles of its clock. The interface describes what each reset does at the
 ports.
 
-====== ===================== ============ =========================
-Mode   Clocks                scan_en      Purpose
-====== ===================== ============ =========================
-func   clk 952 ps, ring 10 ns 0           mission timing
-shift  both at 5 ns           1           scan shift at 200 MHz
-====== ===================== ============ =========================
+====== ====================== ======= =========================
+Mode   Clocks                 scan_en Purpose
+====== ====================== ======= =========================
+func   clk 952 ps, ring 10 ns 0       mission timing
+shift  both at 5 ns           1       scan shift at 200 MHz
+====== ====================== ======= =========================
 
 Clock gates are ASAP7 ICG cells behind a wrapper, with the test enable on
 scan_en. The two-flop synchronisers of the ring crossing are behind a
