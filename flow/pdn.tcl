@@ -23,21 +23,33 @@ set strap_m8_rows [expr {round($strap_m8_pitch / $row_height / 2)}]
 add_pdn_stripe -grid core -layer M8 -width $strap_m8_width -pitch [expr {2 * $strap_m8_rows * $row_height}] \
   -offset [expr {($strap_m8_first_row + 0.5) * $row_height}] \
   -spacing [expr {($strap_m8_rows - 1) * $row_height - $strap_m8_width}]
+
+# the offset puts a whole M9 strap of each net over every memory, and keeps strap edges out of the
+# narrow channel beside the lane 2 coefficient memory, which pdngen could not repair
 add_pdn_stripe -grid core -layer M9 -width $strap_m9_width -pitch $strap_m9_pitch \
-  -offset [expr {$strap_m9_pitch / 4}] -spacing [expr {$strap_m9_pitch / 2 - $strap_m9_width}]
+  -offset $strap_m9_offset -spacing [expr {$strap_m9_pitch / 2 - $strap_m9_width}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $stack_cut_pitch
 
 # narrow stacks keep M5 and M7 under their maximum widths, and the pitch keeps V6 and V8 apart
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $stack_cut_pitch -max_columns $stack_columns
 
-# memories: their M4 supply bars run east-west, so M5 straps across them reach the M8 straps
+# memories
+# A memory draws about 11 mA, which the thin core M8 straps could not carry (257 mV of drop). So each
+# memory gets its own M5 straps over its east-west M4 bars and wide M8 bars, joined to the M9 straps
+# above it. Lower straps are kept to the memories, where the drop report showed the need.
 define_pdn_grid -name memories -macro -cells {fakeregfile_64x64 fakeram7_128x64} \
   -halo {1 1 1 1} -voltage_domains CORE
-add_pdn_stripe -grid memories -layer M5 -width $memory_strap_width -pitch $memory_strap_pitch \
-  -offset $memory_strap_offset -spacing [expr {$memory_strap_pitch / 2 - $memory_strap_width}]
+add_pdn_stripe -grid memories -layer M5 -width $memory_m5_width -pitch $memory_m5_pitch \
+  -offset $memory_m5_offset -spacing [expr {$memory_m5_pitch / 2 - $memory_m5_width}]
+add_pdn_stripe -grid memories -layer M8 -width $memory_m8_width -pitch $memory_m8_pitch \
+  -offset $memory_m8_offset -spacing [expr {$memory_m8_pitch / 2 - $memory_m8_width}]
 add_pdn_connect -grid memories -layers {M4 M5}
-add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_columns $stack_columns
+
+# the rows keep the M6 pads of the stacks under the wide M8 bars within M6's 640 nm vertical width
+add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_columns $stack_columns \
+  -max_rows $stack_rows
+add_pdn_connect -grid memories -layers {M8 M9} -cut_pitch $stack_cut_pitch
 pdngen
 fault_hook GRID
 

@@ -26,12 +26,17 @@ set strap_m8_width 0.1
 set strap_m8_pitch 21.6
 set strap_m8_first_row 10
 set strap_m9_width 1.6
-set strap_m9_pitch 20.0
+set strap_m9_pitch 10.0
+set strap_m9_offset 1.42
 set stack_cut_pitch 0.114
 set stack_columns 4
-set memory_strap_width 0.216
-set memory_strap_pitch 4.0
-set memory_strap_offset 1.0
+set stack_rows 4
+set memory_m5_width 0.216
+set memory_m5_pitch 1.0
+set memory_m5_offset 0.5
+set memory_m8_width 0.96
+set memory_m8_pitch 3.0
+set memory_m8_offset 1.0
 
 # placement
 # flops and clock gates stay LVT, and cells without a scan twin stay out
