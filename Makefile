@@ -18,7 +18,7 @@ include tools/tools.mk
 
 COMMON := flow/common.tcl flow/settings.tcl constraints/func.sdc
 
-.PHONY: ci signoff all synth floorplan pdn gpl place picture equivalence check-floorplan check-floorplan-bad check-guards clean FORCE
+.PHONY: ci signoff all synth floorplan pdn gpl place picture final-picture equivalence check-floorplan check-floorplan-bad check-guards clean FORCE
 all: place picture check-floorplan
 
 # a stage runs again when the content of its inputs changes: each keeps the sums of what it read
@@ -99,6 +99,14 @@ $(FLOW_DIR)/reports/4_place.png: $(FLOW_DIR)/picture.sha256 $(FLOW_DIR)/4_place.
 	$(call run,picture,env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl)
 
 picture: $(FLOW_DIR)/reports/4_place.png
+
+$(FLOW_DIR)/final_picture.sha256: $(FLOW_DIR)/final.odb FORCE
+	$(call stamp,$(FLOW_DIR)/final.def flow/picture.tcl flow/settings.tcl,openroad)
+
+$(FLOW_DIR)/reports/final.png: $(FLOW_DIR)/final_picture.sha256 $(FLOW_DIR)/final.odb
+	$(call run,final_picture,env QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl)
+
+final-picture: $(FLOW_DIR)/reports/final.png
 
 # equivalence of the placed netlist with the RTL
 $(LEC_DIR)/inputs.sha256: $(FLOW_DIR)/4_place.odb FORCE

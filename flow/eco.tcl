@@ -33,6 +33,9 @@ puts "eco: $failing failing ends and limits"
 if {$failing == 0} {
   file copy -force $results/7_route.odb $results/8_eco.odb
   file copy -force $results/8_eco_before.spef $results/8_eco.spef
+
+  # a copy keeps the routed layout's date, which would make the stage run again
+  file mtime $results/8_eco.odb [clock seconds]
   exit
 }
 

@@ -7,6 +7,10 @@ foreach vt $vt_list {
 foreach macro {fakeregfile_64x64 fakeram7_128x64} {
   read_lef $platform/lef/$macro.lef
 }
-read_def $results/4_place.def
+set stage 4_place
+if {[info exists ::env(PICTURE_STAGE)]} {
+  set stage $::env(PICTURE_STAGE)
+}
+read_def $results/$stage.def
 
-save_image -resolution 0.1 $reports/4_place.png
+save_image -resolution 0.1 $reports/$stage.png
