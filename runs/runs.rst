@@ -5,6 +5,11 @@ One row for each run that decided something. Timing is at SS with 5%
 derate and 30 ps uncertainty for setup, and hold is the worse of SS and FF.
 Placed figures use ideal clocks. Each run has a record of its own.
 
+The RTL is frozen at commit 8bf7544, whose last change (the reset of
+lvl_last and lvl_cand) the four-state reset check called for. Every later
+RTL change must cite the report, review finding or failing test that calls
+for it.
+
 === ============================ ============ ========= ========= ======== =========== ====== ========= ===================================
 Run Design                       Stage        WNS (ps)  TNS (ps)  Hold     Overflow    DRC    Area      Outcome
 === ============================ ============ ========= ========= ======== =========== ====== ========= ===================================
@@ -22,4 +27,8 @@ R05 retimed RTL, memories        ECO          +15.0     0         +7.7     0 sho
     unturned, one-pass grid                                                                     start     (r05_routed_layout)
 R06 layout of R05                sign-off     +21.8     0         +7.6     0           0      13,982    IR drop 40.8% fails
                                                                                               um2 cells (r06_first_signoff)
+R07 grid with M9 at 10 um,       sign-off     n/a       n/a       n/a      0           0      n/a       VDD 1.60%, VSS 1.01%
+    memory M5 and M8 bars        ir, drc                                                                (r07_power_grid)
+R08 layout of R07                sign-off     +19.9     0         +5.7     0           0      57.5%     SIGNOFF PASS
+                                                                                                        (r08_signoff_pass)
 === ============================ ============ ========= ========= ======== =========== ====== ========= ===================================
