@@ -463,6 +463,14 @@ are the M9 straps. Static drop stays within 2% of 0.63 V on each rail at
 the slow corner, with 1.2 mW for each 64x64 macro and 1.5 mW for the
 128x64.
 
+Each memory draws about 11 mA at SS with its own power and the figure
+above, more than the cell rows near it, so the drop report called for lower
+straps there. Every memory gets M5 straps across its M4 supply bars and
+M8 bars joined to the M9 straps above it, and the M9 straps run at a 10 um
+pitch placed so that a VDD and a VSS strap cross every memory. The via
+stacks keep to four columns or rows at a 114 nm cut pitch, because wider
+stacks break the M6 and M7 width rules and the V6 spacing rule.
+
 Flops, clock buffers and logic use LVT. SLVT is limited to 32% of the cells
 and used only on paths that need it.
 
