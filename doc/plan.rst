@@ -164,10 +164,12 @@ Rate of a level
 ~~~~~~~~~~~~~~~
 
 The rate of each level is estimated as HEVC residual coding would code it,
-with the state below. The estimate leaves out three parts of real residual
-coding: it counts a significance flag for every position after the last
-one, even in a sub-block that ends up uncoded, it never infers the DC
-significance flag of a coded sub-block, and it has no sign hiding.
+with the state below. Each decision prices a significance flag for every
+position after the last one, even in a sub-block that ends up uncoded,
+because the sub-block's coded flag is not known until its last position.
+The candidate total removes those flags again (see Candidate total). The
+estimate leaves out two parts of real residual coding: it never infers the
+DC significance flag of a coded sub-block, and it has no sign hiding.
 
 Block state, reset at the start of every candidate block:
 
@@ -257,10 +259,18 @@ last position. Each sub-block s with 0 < s < sl codes its flag::
 
     CSBF(s) = W(33 + min(1, right + below), csbf[s])
 
-    total = sat40(sum of C over n + B * mvbits + sum of CSBF(s))
+HEVC sends no significance flag in a sub-block whose coded flag is 0, so a
+position n of a sub-block s > 0 with a final csbf[s] of 0 adds only its
+distortion. Every level there is zero, so its chosen cost is D(0) + R(0),
+and the dropped part is R(0)::
+
+    A(n)  = C(n) - R(0)   if s > 0 and csbf[s] == 0, else C(n)
+
+    total = sat40(sum of A over n + B * mvbits + sum of CSBF(s))
 
 with right and below as for the significance context, from the final flags.
-A candidate with no non-zero level has sl undefined and codes no flag.
+A candidate with no non-zero level has sl undefined and codes no flag, and
+its R(0) is 0 at every position.
 
 Decision of the block
 ~~~~~~~~~~~~~~~~~~~~~
@@ -330,18 +340,26 @@ meanwhile write the next block into the other half of their level memories.
 Flow control
 ~~~~~~~~~~~~
 
-The level output ready is registered at the port. A low ready holds the
-transform, lanes, rate unit and output stage on the next edge, so the
-datapath moves as one unit and a stalled cycle costs exactly one cycle. A
-two-entry skid buffer at the output takes the beat in flight when ready
-falls. The hold reaches the register groups through their clock gates, so
+The level output ready is registered at the port. A low ready while a level
+beat is waiting holds the transform, lanes, rate unit and output stage on
+the next edge, so the datapath moves as one unit and a stalled cycle costs
+exactly one cycle. The port register takes the ready ORed with the inverse
+of lvl_valid, so a low ready with no beat waiting holds nothing. Without
+that, a receiver that waits for lvl_valid before it raises its ready would
+hold an empty output for good. A two-entry skid buffer at the output takes
+the beat in flight when ready falls. The hold reaches the register groups through their clock gates, so
 its load is a few hundred gate enables. The port register is copied, one
 copy for the transform and one for each lane. Reset forces every hold
 enable on, so that the synchronous reset reaches the gated registers while
 the ready is low.
 
-The macros are clocked on every edge. On a held cycle the read enable is
-low and the macro keeps its output word, so reads hold with the datapath.
+The macros are clocked on every edge. On a held cycle the read enables of
+the coefficient and level memories are low, and each keeps its read word,
+since its write port is separate. The snapshot memory and the rate unit's
+table build are not on the hold. Each snapshot word is registered on the
+edge after its read, the same edge on which a waiting snapshot write can
+first take the port. The memory models make the read word unknown after a write
+cycle, so that a design that leans on a held word fails in simulation.
 
 The residual and snapshot links are not held. Their ready outputs are
 registered and fall when their buffers cannot take two more beats. The

@@ -157,6 +157,7 @@ def decide_candidate(coef, mvbits, rates, params, trace=None):
     seen = False
     g1last = 0
     total = 0
+    zero_rates = [0, 0, 0, 0]
     last_sub = None
     for n in range(63, -1, -1):
         x, y, s, _, _ = scan_position(n)
@@ -198,6 +199,8 @@ def decide_candidate(coef, mvbits, rates, params, trace=None):
         if trace is not None:
             trace.append((n, level, lf, f, dict(costs)))
         total += cost
+        if level == 0:
+            zero_rates[s] += cost - candidates[0][1]
         if level != 0:
             if not seen:
                 last_sub = s
@@ -216,6 +219,10 @@ def decide_candidate(coef, mvbits, rates, params, trace=None):
         if (n & 15) == 0 and csbf[s]:
             g1last = 1 if c1 == 0 else 0
         levels[n] = -level if c < 0 else level
+    # no significance flags are sent in an uncoded sub-block
+    for s in range(1, 4):
+        if not csbf[s]:
+            total -= zero_rates[s]
     total += rates.bypass * mvbits
     if last_sub is not None:
         for s in range(1, last_sub):

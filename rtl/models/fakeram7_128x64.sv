@@ -9,11 +9,13 @@ module fakeram7_128x64 (
 
   logic [63:0] mem [0:127];
 
-  // output holds on write cycles and idle cycles
+  // the read word is lost on a write, as the macro's view promises nothing
+  // about its output then; it holds only over idle cycles
   always_ff @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
         mem[addr_in] <= wd_in;
+        rd_out       <= 'x;
       end else begin
         rd_out <= mem[addr_in];
       end
