@@ -332,8 +332,10 @@ registered where it enters each lane. The block's parameters travel with it,
 so the last positions and totals of one block are priced with its own
 values while the next block starts.
 
-After the last coefficient each lane adds the motion-vector and coded-flag
-rates to its total. The decision stage compares the totals and the output
+The rates of sub-blocks 1 and 2 are summed apart from the running total and
+join it only if the sub-block turns out coded, which is known 16 cycles
+before the block ends. After the last coefficient each lane adds the
+motion-vector and coded-flag rates to its total. The decision stage compares the totals and the output
 stage streams the winner's 16 level words from its level memory. The lanes
 meanwhile write the next block into the other half of their level memories.
 

@@ -691,6 +691,7 @@ module lane (
   logic        i_valid;
   logic [5:0]  i_n;
   logic        i_first;
+  logic        i_counted;
   logic        i_half;
   logic [15:0] i_level;
   logic [39:0] i_dist;
@@ -758,10 +759,13 @@ module lane (
       i_half <= a_half;
     end
 
-    // final flags for the coded sub-block flags
-    if (h_valid && h_n == 6'd0) begin
-      tail_seen     <= st_seen || pick != PICK_ZERO;
-      tail_last_sub <= (st_seen || pick == PICK_ZERO) ? st_last_sub : 2'd0;
+    // rates of sub-blocks 1 and 2 wait in the account for their coded flags
+    i_counted <= h_n[5] == h_n[4];
+
+    // flags of sub-blocks 1 to 3 are final once n = 16 is decided
+    if (h_valid && h_n == 6'd15) begin
+      tail_seen     <= st_seen;
+      tail_last_sub <= st_last_sub;
       tail_csbf     <= st_csbf[3:1];
     end
     if (p_valid && p_n == 6'd0) begin
@@ -779,11 +783,15 @@ module lane (
   logic [47:0] level_pack;
   logic        t_valid;
   logic        t_half;
-  logic [41:0] tail_sum;
+  logic [40:0] tail_sum;
   logic [23:0] csbf_one;
   logic [23:0] csbf_two;
+  logic [33:0] held_rate;
+  logic        held_coded;
+  logic [35:0] tail_add;
 
-  assign total_sum = (i_first ? {15'd0, mv_cost} : {3'd0, total_run}) + {3'd0, i_dist} + {13'd0, i_rate};
+  assign total_sum = (i_first ? {15'd0, mv_cost} : {3'd0, total_run}) + {3'd0, i_dist}
+                   + (i_counted ? {13'd0, i_rate} : 43'd0);
 
   always_ff @(posedge clk_loop) begin
     if (!rst_q_n) begin
@@ -805,7 +813,28 @@ module lane (
       t_half <= i_half;
     end
 
-    total      <= (tail_sum > {2'd0, COST_MAX}) ? COST_MAX : tail_sum[39:0];
+    // rates of the sub-block so far, and whether it is coded
+    if (i_n[3:0] == 4'hf) begin
+      held_rate  <= {4'd0, i_rate};
+      held_coded <= i_level != 16'd0;
+    end else begin
+      held_rate  <= held_rate + {4'd0, i_rate};
+      held_coded <= held_coded || i_level != 16'd0;
+    end
+
+    // an uncoded sub-block sends no significance flags, so the rates of sub-blocks
+    // 2 and 1 are added only if coded, and the tail stays a two-input add
+    if (i_valid && i_n == 6'd31) begin
+      tail_add <= held_coded ? {2'd0, held_rate} : 36'd0;
+    end
+    if (i_valid && i_n == 6'd15 && held_coded) begin
+      tail_add <= tail_add + {2'd0, held_rate};
+    end
+    if (i_valid && i_n == 6'd1) begin
+      tail_add <= tail_add + {12'd0, csbf_one} + {12'd0, csbf_two};
+    end
+
+    total      <= (tail_sum > {1'b0, COST_MAX}) ? COST_MAX : tail_sum[39:0];
     total_half <= t_half;
   end
 
@@ -822,6 +851,6 @@ module lane (
   // coded sub-block flags of sub-blocks 1 and 2, before the last one
   assign csbf_one = (tail_seen && tail_last_sub >= 2'd2) ? tail_rate[tail_csbf[3]][tail_csbf[1]] : 24'd0;
   assign csbf_two = (tail_seen && tail_last_sub == 2'd3) ? tail_rate[tail_csbf[3]][tail_csbf[2]] : 24'd0;
-  assign tail_sum = {2'd0, total_run} + {18'd0, csbf_one} + {18'd0, csbf_two};
+  assign tail_sum = {1'b0, total_run} + {5'd0, tail_add};
 
 endmodule
