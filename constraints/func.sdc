@@ -33,14 +33,14 @@ set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
 # residual link
-set res_inputs [get_ports {res_valid res_data* res_mvbits* res_slot* res_last}]
+set res_inputs [get_ports {res_valid res_data* res_mvbits* res_slot* res_first res_last}]
 set_input_delay {*}$core -max 380 $res_inputs
 set_input_delay {*}$core -min 0 $res_inputs
 set_output_delay {*}$core -max 380 [get_ports res_ready]
 set_output_delay {*}$core -min 0 [get_ports res_ready]
 
 # snapshot link
-set ctx_inputs [get_ports {ctx_valid ctx_data* ctx_slot* ctx_last}]
+set ctx_inputs [get_ports {ctx_valid ctx_data* ctx_slot* ctx_first ctx_last}]
 set_input_delay {*}$core -max 475 $ctx_inputs
 set_input_delay {*}$core -min 0 $ctx_inputs
 set_output_delay {*}$core -max 380 [get_ports ctx_ready]

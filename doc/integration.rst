@@ -48,11 +48,21 @@ Clocks and resets
 -----------------
 
 clk and ring_clk are asynchronous to each other. Each reset is synchronous
-to its own clock and must be held low for at least three of its cycles. The
-senders on the residual and snapshot links must start with one flush beat
-that has the last flag set whenever they leave reset together with the
-block. A sender that is not reset with the block completes its current
-block or snapshot, whose beats the block discards.
+to its own clock and must be held low for at least three of its cycles.
+The senders on the residual and snapshot links mark the first beat of each
+transfer (res_first, ctx_first) as well as the last. After rst_n the block
+discards beats until the next first beat, so a sender that leaves reset
+with the block, or was idle, starts with a real transfer, and a sender that
+is not reset with the block completes its current transfer, whose beats the
+block discards.
+
+The entropy coder may hold lvl_ready low until it sees lvl_valid. A low
+lvl_ready holds the block only while a level beat is waiting.
+
+A new parameter set is taken by blocks whose first beat moves at least 9
+ring_clk cycles after the ring_clk edge with ring_update, and R may be
+shifted again from then on. The block reports no acknowledge, so the
+encoder's controller keeps to that time.
 
 After rst_n the block asks the ring for the parameter sets, and res_ready
 stays low until they have landed. The ring must therefore hold valid sets,

@@ -17,11 +17,13 @@ res_valid       1     in     north residual beat valid
 res_data        88    in     north eight 11-bit residual samples
 res_mvbits      8     in     north motion-vector rate of the candidate
 res_slot        3     in     north snapshot and parameter slot of the block
+res_first       1     in     north first beat of the block
 res_last        1     in     north last beat of the block
 res_ready       1     out    north residual beat accepted
 ctx_valid       1     in     north snapshot beat valid
 ctx_data        64    in     north eight context bytes
 ctx_slot        3     in     north slot that the snapshot fills
+ctx_first       1     in     north first beat of the snapshot
 ctx_last        1     in     north last beat of the snapshot
 ctx_ready       1     out    north snapshot beat accepted
 lvl_valid       1     out    south level beat valid
@@ -54,8 +56,9 @@ Residual link
 A block is 8 x LANES beats: candidate 0 rows 0 to 7, then candidate 1, and
 so on. Beat bits ``res_data[11 x + 10 : 11 x]`` hold sample r[y][x] of the
 row, in two's complement. res_mvbits is read on the row 0 beat of each
-candidate, res_slot on the first beat of the block, and res_last must be
-high on the last beat of the block and low on the others. The block takes
+candidate, res_slot on the first beat of the block. res_first must be high
+on the first beat of the block and res_last on the last, and each must be
+low on the other beats. The block takes
 the parameter set of its slot as the core holds it in the cycle in which the
 first beat moves.
 
@@ -66,8 +69,9 @@ Snapshot link
 -------------
 
 A snapshot is 16 beats. Beat i holds context bytes 8i to 8i + 7, byte 8i + j
-in bits ``8j + 7 : 8j``. ctx_slot is read on the first beat, and ctx_last
-must be high on beat 15 and low on the others.
+in bits ``8j + 7 : 8j``. ctx_slot is read on the first beat. ctx_first must be
+high on beat 0 and ctx_last on beat 15, and each must be low on the other
+beats.
 
 Level output
 ------------
@@ -77,9 +81,11 @@ holds the levels of scan positions 4b to 4b + 3, position 4b + m in bits
 ``16m + 15 : 16m``, as 16-bit two's complement. lvl_cand is the winner's
 index on every beat of the block, and lvl_last is high on beat 15.
 
-lvl_ready is registered at the port. A low lvl_ready holds the datapath on
-the next edge, whether a beat is waiting or not, so that every cycle with
-lvl_ready low costs the datapath one cycle.
+lvl_ready is registered at the port. A cycle in which a beat is waiting
+(lvl_valid high) and lvl_ready is low holds the datapath on the next edge,
+so that such a cycle costs the datapath exactly one cycle. In a cycle with
+lvl_valid low, lvl_ready is not used, and the datapath moves on. The
+receiver may therefore wait for lvl_valid before it raises lvl_ready.
 
 Register ring
 -------------
@@ -105,9 +111,16 @@ flight is held, and the copy is taken from R when that transfer ends, so R
 must not be shifted until then. A transfer takes at most 8 ring_clk cycles,
 of which the core copy lands about three clk cycles after the request.
 
-The core copies all eight sets in one clk cycle. A block whose first beat
-moves in that cycle or earlier takes the old set, and a later block the new
-one.
+The core copies all eight sets in one clk cycle, whatever the datapath is
+doing, so the copy waits neither for a block boundary nor for lvl_ready. A
+block whose first beat moves in that cycle or earlier takes the old set, and
+a later block the new one. Every block keeps the set that it took for its
+rates, levels and total, whatever copy lands while it is in the datapath.
+
+No port shows the copy, so the controller keeps to a time instead. A block
+that must take the new set may move its first beat, and R may be shifted
+again, 9 ring_clk cycles after the edge with ring_update: 8 for a transfer
+that may be in flight and one for the copy that follows.
 
 Ordering rules
 --------------
@@ -147,10 +160,11 @@ one edge later: the residual buffer, transform, lanes, rate unit, snapshot
 valid flags, output and the core's copy of the parameter sets clear. A
 block or snapshot of which any beat had moved is dropped.
 
-After rst_n rises, each link discards beats up to and including the next
-beat with its last flag, since the sender may be in the middle of a block.
-A sender that was reset at the same time therefore starts with one beat
-with the last flag set. ctx_ready rises on the second edge after rst_n
+After rst_n rises, each link discards beats until the next beat with its
+first flag, and takes the transfer that starts there. A sender that was in
+the middle of a transfer loses the rest of it, and a sender that was idle,
+or reset at the same time, loses nothing. A transfer whose last beat moved
+on the first edge of the reset is dropped with the rest. ctx_ready rises on the second edge after rst_n
 rises. The core then asks the ring for the parameter sets, and res_ready
 rises once they have landed, if the ring holds valid sets. The first beat
 offered in the first cycle with ready high moves.
@@ -162,7 +176,11 @@ ring_rst_n
 ~~~~~~~~~~
 
 ring_rst_n must stay low for at least three ring_clk cycles. It clears the
-shift register, the update registers, the flag that marks them valid and a
-transfer in flight. The core keeps the sets it holds, and blocks go on. A
+shift register, the flag that marks the update registers valid and a
+transfer in flight. The update registers keep their contents, because the
+core's synchroniser can still show a request for about three clk cycles
+after the reset edge, and a copy in those cycles must see stable sets. The
+core therefore keeps the sets it holds, or copies the sets that the ring
+last sent, and blocks go on. A
 ring_update in the first cycle after ring_rst_n rises starts a transfer
 of the sets shifted in since.

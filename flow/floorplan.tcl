@@ -293,9 +293,9 @@ proc port_width {name} {
 
 set centre [expr {($x0 + $x1) / 2}]
 set res_pins [concat res_valid [bus res_data [port_width res_data]] [bus res_mvbits [port_width res_mvbits]] \
-  [bus res_slot [port_width res_slot]] res_last res_ready]
+  [bus res_slot [port_width res_slot]] res_first res_last res_ready]
 set ctx_pins [concat ctx_valid [bus ctx_data [port_width ctx_data]] [bus ctx_slot [port_width ctx_slot]] \
-  ctx_last ctx_ready]
+  ctx_first ctx_last ctx_ready]
 set res_span [expr {[llength $res_pins] * $pin_pitch_north}]
 place_group $res_pins north [expr {$centre - 1.0 - $res_span / 2}] $pin_pitch_north M5
 place_group {clk} north $centre $pin_pitch_north M5

@@ -32,12 +32,17 @@ module lvl_out #(
     rst_q_n <= rst_n;
   end
 
-  // ready port register, one copy per load; on during reset
+  // ready port register, one copy per load; on during reset. A low ready
+  // holds only while a beat waits, so a receiver may wait for lvl_valid.
+  logic advance;
+
+  assign advance = lvl_ready || !lvl_valid || !rst_n;
+
   always_ff @(posedge clk) begin
-    adv_xform <= lvl_ready || !rst_n;
-    adv_rate  <= lvl_ready || !rst_n;
-    adv_lane  <= {LANES{lvl_ready || !rst_n}};
-    adv_out   <= lvl_ready || !rst_n;
+    adv_xform <= advance;
+    adv_rate  <= advance;
+    adv_lane  <= {LANES{advance}};
+    adv_out   <= advance;
   end
 
   logic clk_held;

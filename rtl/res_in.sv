@@ -10,6 +10,7 @@ module res_in #(
   input  logic [87:0]          res_data,
   input  logic [7:0]           res_mvbits,
   input  logic [2:0]           res_slot,
+  input  logic                 res_first,
   input  logic                 res_last,
   output logic                 res_ready,
 
@@ -84,15 +85,11 @@ module res_in #(
       discard    <= 1'b1;
       beat_index <= '0;
     end else begin
-      in_valid <= move & ~discard;
-      if (move) begin
-        if (discard) begin
-          discard <= ~res_last;
-        end else if (res_last) begin
-          beat_index <= '0;
-        end else begin
-          beat_index <= beat_index + 5'd1;
-        end
+      in_valid <= move & (~discard | res_first);
+      // after reset, beats are dropped up to the next first beat
+      if (move && (!discard || res_first)) begin
+        discard    <= 1'b0;
+        beat_index <= res_last ? '0 : beat_index + 5'd1;
       end
     end
   end

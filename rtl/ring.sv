@@ -57,19 +57,17 @@ module ring (
   assign take_update = (ring_update | update_pending) & ~busy;
   assign resend      = ~busy & need_ring & update_valid & ~ring_update & ~update_pending;
 
+  // no reset here: the core can still be copying these for a few clk
+  // cycles after a ring reset edge, and must see them stable
   clock_gate u_gate_update (
     .clk        (ring_clk),
-    .enable     (take_update | ~ring_rst_n),
+    .enable     (take_update & ring_rst_n),
     .test_enable(scan_en),
     .gated_clk  (update_clk)
   );
 
   always_ff @(posedge update_clk) begin
-    if (!ring_rst_n) begin
-      update_reg <= '0;
-    end else begin
-      update_reg <= shift_reg;
-    end
+    update_reg <= shift_reg;
   end
 
   // request side of the handshake

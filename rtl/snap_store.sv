@@ -6,6 +6,7 @@ module snap_store (
   input  logic        ctx_valid,
   input  logic [63:0] ctx_data,
   input  logic [2:0]  ctx_slot,
+  input  logic        ctx_first,
   input  logic        ctx_last,
   output logic        ctx_ready,
 
@@ -71,15 +72,11 @@ module snap_store (
       discard    <= 1'b1;
       beat_index <= '0;
     end else begin
-      in_valid <= move & ~discard;
-      if (move) begin
-        if (discard) begin
-          discard <= ~ctx_last;
-        end else if (ctx_last) begin
-          beat_index <= '0;
-        end else begin
-          beat_index <= beat_index + 4'd1;
-        end
+      in_valid <= move & (~discard | ctx_first);
+      // after reset, beats are dropped up to the next first beat
+      if (move && (!discard || ctx_first)) begin
+        discard    <= 1'b0;
+        beat_index <= ctx_last ? '0 : beat_index + 4'd1;
       end
     end
   end
