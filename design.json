@@ -59,11 +59,11 @@
       "+test=stall_offsets",
       "+test=gaps",
       "+test=reuse",
-      "+test=ties",
-      "+test=extremes",
-      "+test=boundary",
+      "+test=corner_cases",
       "+test=dense",
-      "+test=reload"
+      "+test=reload",
+      "+test=snapshot_holds",
+      "+test=waiting_receiver"
     ]
   },
   "spec": "doc/plan.rst",

@@ -399,6 +399,116 @@ def make_dense(rng, lanes, blocks):
     return case
 
 
+def wave_residual(terms):
+    """A residual made of basis waves, one for each (scan position, coefficient) term."""
+    waves = [[0.0] * 8 for _ in range(8)]
+    for n, value in terms:
+        x, y, _, _, _ = fdu_model.scan_position(n)
+        probe = basis_wave(x, y, 1000.0)
+        gain = fdu_model.forward_transform([[int(round(v)) for v in row] for row in probe])[y][x]
+        wave = basis_wave(x, y, 1000.0 * value / gain)
+        for row in range(8):
+            for column in range(8):
+                waves[row][column] += wave[row][column]
+    return [[max(-1024, min(1023, int(round(v)))) for v in row] for row in waves]
+
+
+def priced(residual, snapshot, params):
+    """(levels, total, total under the rule before uncoded sub-blocks dropped their
+    significance rates), both without the motion-vector rate. The older total adds back
+    R(0) of every position in a sub-block after the first that holds no level."""
+    coef = fdu_model.forward_transform(residual)
+    rates = fdu_model.Rates(snapshot, params["lambda"])
+    trace = []
+    levels, total = fdu_model.decide_candidate(coef, 0, rates, params, trace)
+    assert total < fdu_model.COST_MAX
+    dropped = 0
+    for n, level, lf, f, costs in trace:
+        if n >> 4 and not any(levels[n & 48:(n & 48) + 16]):
+            dropped += costs[0] - min(((lf << 6) | f) ** 2, fdu_model.COST_MAX)
+    return levels, total, total + dropped
+
+
+def uncoded_pair(rng, params, snapshot, tie):
+    """Residuals (x, y) and motion-vector rates (mx, my) of two candidates. x has its last
+    position in sub-block 3 or 2 and nothing in the sub-blocks between it and the first, so
+    that the new rule drops many significance rates from its total, and wins by less than
+    the dropped part. tie is None, "new" (equal totals) or "old" (equal older totals)."""
+    bypass = 16 * params["lambda"]
+    unit = ((64 << params["qshift"]) + params["scale"] - 1) // params["scale"]
+    while True:
+        last_sub = rng.choice([2, 3])
+        last_n = rng.randrange(16 * last_sub, 16 * last_sub + 16)
+        low = [(rng.randrange(0, 10), unit * rng.uniform(1.2, 6.0)) for _ in range(3)]
+        x = wave_residual(low + [(last_n, unit * rng.uniform(1.3, 2.5))])
+        levels, total_x, old_x = priced(x, snapshot, params)
+        coded = [n for n in range(64) if levels[n]]
+        if not coded or coded[-1] >> 4 != last_sub or any(levels[16:16 * last_sub]):
+            continue
+        dropped = old_x - total_x
+        for _ in range(4000 if tie else 1):
+            extra = (rng.randrange(0, 16), unit * rng.uniform(1.2, 3.0))
+            y = wave_residual([(n, v * rng.uniform(0.8, 1.2)) for n, v in low] + [extra])
+            _, total_y, old_y = priced(y, snapshot, params)
+            if old_y != total_y:
+                continue
+            # y - x in the new total is gap + bypass * (my - mx), which must lie in (0, dropped)
+            gap = total_y - total_x
+            if tie == "new":
+                if gap % bypass:
+                    continue
+                step = -gap // bypass
+            elif tie == "old":
+                if (dropped - gap) % bypass:
+                    continue
+                step = (dropped - gap) // bypass
+            else:
+                step = -((gap - dropped) // bypass) - 1
+                if gap + bypass * step <= 0:
+                    continue
+            if abs(step) > 200:
+                continue
+            mx = rng.randrange(max(0, -step), min(256, 256 - step))
+            return x, y, mx, mx + step
+
+
+def make_uncoded(rng, lanes, blocks, ties):
+    """Blocks whose winner is candidate x of uncoded_pair, where the older rule picks y.
+    The other lanes carry strong noise at the highest motion-vector rate. A tie goes to
+    the lower index, so x takes the lower lane when the new totals are equal and the
+    higher lane when the older totals are equal."""
+    sets = [hevc_params(rng.randrange(24, 34), rng.randrange(4, 40), rng.randrange(8, 40))
+            for _ in range(8)]
+    case = Case(lanes, sets)
+    snapshots = covering_snapshots(rng, 8)
+    kinds = [None] * blocks + ["new", "old"] * (ties // 2)
+    for index, tie in enumerate(kinds):
+        slot = index % 8
+        params = sets[slot]
+        x, y, mx, my = uncoded_pair(rng, params, snapshots[slot], tie)
+        if tie == "new":
+            lane_x = rng.randrange(lanes - 1)
+            lane_y = rng.randrange(lane_x + 1, lanes)
+        elif tie == "old":
+            lane_x = rng.randrange(1, lanes)
+            lane_y = rng.randrange(lane_x)
+        else:
+            lane_x = index % lanes
+            lane_y = (lane_x + 1 + (index // lanes) % (lanes - 1)) % lanes
+        residuals = [laplace_residual(rng, 200) for _ in range(lanes)]
+        mvbits = [255] * lanes
+        residuals[lane_x], residuals[lane_y] = x, y
+        mvbits[lane_x], mvbits[lane_y] = mx, my
+        older = []
+        for k in range(lanes):
+            old = priced(residuals[k], snapshots[slot], params)[2]
+            older.append(old + 16 * params["lambda"] * mvbits[k])
+        winner, _ = case.add(slot, snapshots[slot], residuals, mvbits)
+        assert winner == lane_x
+        assert min(range(lanes), key=lambda k: (older[k], k)) == lane_y
+    return case
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lanes", type=int, default=3)
@@ -413,6 +523,7 @@ def main():
         "boundary": make_subblock_boundary(random.Random(5), args.lanes, 12),
         "dense": make_dense(random.Random(6), args.lanes, 48),
         "reload": make_reload(random.Random(7), args.lanes, 72),
+        "uncoded": make_uncoded(random.Random(8), args.lanes, 15, 6),
     }
     for name, case in cases.items():
         case.write(os.path.join(args.out, name + ".memh"))

@@ -2,21 +2,39 @@
 
 module clary_fdu_tb;
 
-  localparam int MAX_WORDS = 8192;
-  localparam int MAX_STREAM = 256;
-  localparam int MAX_EDGES = 1 << 17;
+  localparam int MAX_WORDS = 16384;
+  localparam int MAX_FILES = 4;
+  localparam int MAX_RECORDS = 256;
+  localparam int MAX_STREAM = 512;
+  localparam int MAX_EDGES = 1 << 18;
   localparam int RING_BITS = 344;
   localparam int RING_RESET_CYCLES = 4;
   localparam int POWER_UP_RESET_CYCLES = 8;
   localparam int WARM_UP_BLOCKS = 16;
   localparam int PROGRESS_LIMIT = 20000;
+  localparam int PLACE_LIMIT = 2000;
   localparam int DRAIN_CYCLES = 300;
+  localparam real RING_HALF_NS = 5.0;
+  localparam real RING_PERIOD_NS = 10.0;
+  localparam int SETTLE_RING_CYCLES = 9;
+  localparam int SWITCH_LEAD_BLOCKS = 4;
+  localparam int CORE_RESET_EVENTS = 6;
+  localparam int TRIALS = 20;
+  localparam int TRIAL_BLOCKS = 2;
+  localparam int BURST_BLOCKS = 192;
 
   localparam int STATE_WAITING = 0;
   localparam int STATE_SENDING = 1;
   localparam int STATE_SENT = 2;
   localparam int STATE_DONE = 3;
   localparam int STATE_DROPPED = 4;
+
+  localparam int TRIAL_IDLE = 0;
+  localparam int TRIAL_DRAIN = 1;
+  localparam int TRIAL_IN_RESET = 2;
+  localparam int TRIAL_ARMED = 3;
+  localparam int TRIAL_RELEASED = 4;
+  localparam int TRIAL_NO_SETS = 5;
 
   // ports
   logic         clk = 1'b0;
@@ -25,11 +43,13 @@ module clary_fdu_tb;
   logic [87:0]  res_data = '0;
   logic [7:0]   res_mvbits = '0;
   logic [2:0]   res_slot = '0;
+  logic         res_first = 1'b0;
   logic         res_last = 1'b0;
   logic         res_ready;
   logic         ctx_valid = 1'b0;
   logic [63:0]  ctx_data = '0;
   logic [2:0]   ctx_slot = '0;
+  logic         ctx_first = 1'b0;
   logic         ctx_last = 1'b0;
   logic         ctx_ready;
   logic         lvl_valid;
@@ -58,11 +78,13 @@ module clary_fdu_tb;
     .res_data     (res_data),
     .res_mvbits   (res_mvbits),
     .res_slot     (res_slot),
+    .res_first    (res_first),
     .res_last     (res_last),
     .res_ready    (res_ready),
     .ctx_valid    (ctx_valid),
     .ctx_data     (ctx_data),
     .ctx_slot     (ctx_slot),
+    .ctx_first    (ctx_first),
     .ctx_last     (ctx_last),
     .ctx_ready    (ctx_ready),
     .lvl_valid    (lvl_valid),
@@ -87,14 +109,21 @@ module clary_fdu_tb;
 
   // run settings
   string test_name = "workload";
-  string case_name = "workload";
+  string file_names [0:MAX_FILES-1];
+  int    file_count = 1;
   real   period_ns = 0.952;
   int    passes = 1;
   bit    random_ready = 1'b0;
+  int    random_ready_file = -1;
   bit    offset_ready = 1'b0;
   bit    gaps = 1'b0;
   bit    core_resets = 1'b0;
   bit    ring_resets = 1'b0;
+  bit    hold_bursts = 1'b0;
+  bit    snapshot_filler = 1'b0;
+  bit    waiting_receiver = 1'b0;
+  bit    switch_holds = 1'b0;
+  bit    nudge_first_switch = 1'b0;
   int unsigned ready_seed = 32'h1f2e3d4c;
   int unsigned gap_seed = 32'h5a6b7c8d;
   int unsigned noise_seed = 32'h0badcafe;
@@ -102,14 +131,19 @@ module clary_fdu_tb;
 
   // vectors
   logic [127:0] vec [0:MAX_WORDS-1];
-  int block_count = 0;
   int lanes = 0;
   int record_words = 0;
+  int record_count = 0;
+  int file_first [0:MAX_FILES-1];
+  int file_blocks [0:MAX_FILES-1];
+  int record_addr [0:MAX_RECORDS-1];
+  int record_table [0:MAX_RECORDS-1];
+  int record_content [0:MAX_RECORDS-1];
+  int record_file [0:MAX_RECORDS-1];
+  logic [RING_BITS-1:0] table_bits [0:2*MAX_FILES-1];
+  bit table_present [0:2*MAX_FILES-1];
+  int stream_record [0:MAX_STREAM-1];
   int stream_total = 0;
-  int content_id [0:MAX_STREAM-1];
-  logic [RING_BITS-1:0] ring_target = '0;
-  logic [RING_BITS-1:0] reload_target = '0;
-  bit has_reload = 1'b0;
 
   // bench state
   bit failed = 1'b0;
@@ -118,34 +152,40 @@ module clary_fdu_tb;
   int last_progress = 0;
   int drain_count = 0;
   logic [63:0] offsets_hit = '0;
+  bit ring_shifting = 1'b0;
 
   int block_state [0:MAX_STREAM-1];
   int first_level_edge [0:MAX_STREAM-1];
   int last_level_edge [0:MAX_STREAM-1];
   int sent_edge [0:MAX_STREAM-1];
-  bit ready_low [0:MAX_EDGES-1];
+  bit held [0:MAX_EDGES-1];
   int blocks_checked = 0;
   int blocks_dropped = 0;
 
   // residual sender
   bit res_pending = 1'b0;
-  bit res_flush = 1'b1;
   bit res_discard = 1'b0;
   bit res_pause = 1'b0;
+  bit res_free_start = 1'b1;
+  bit res_wait_ready = 1'b0;
   int res_block = 0;
   int res_beat = 0;
   int res_gap = 0;
 
   // snapshot sender
   bit ctx_pending = 1'b0;
-  bit ctx_flush = 1'b1;
   bit ctx_discard = 1'b0;
+  bit ctx_wait_ready = 1'b0;
   int ctx_job = -1;
+  int ctx_slot_of_job = 0;
+  bit ctx_junk = 1'b0;
   int ctx_beat = 0;
   int ctx_gap = 0;
   int snap_next = 0;
   int loaded_id [0:7];
   int loaded_edge [0:7];
+  int junk_snapshots = 0;
+  int writes_under_hold = 0;
 
   // level checker
   int out_block = 0;
@@ -153,45 +193,58 @@ module clary_fdu_tb;
   bit lvl_stalled = 1'b0;
   logic [67:0] lvl_stalled_beat = '0;
 
+  // level receiver
+  int valid_run = 0;
+  int valid_delay = 0;
+  int delays_drawn [0:3];
+  int burst_block = -1;
+  int burst_left = 0;
+  int burst_gap = 0;
+  int burst_second = 0;
+  int bursts_started = 0;
+  real hold_until_ns = 0.0;
+  bit hold_engaged = 1'b0;
+
   // pass-through history by edge
   logic [512:0] pt_history [0:3];
 
-  // reset bookkeeping
+  // core resets
+  bit reset_planned = 1'b1;
   bit rst_previous = 1'b0;
+  bit power_up_done = 1'b0;
+  bit senders_reset = 1'b1;
   int rst_release_edge = -10;
   int core_reset_count = 0;
   int reset_event = 0;
   int reset_phase = 0;
   int reset_count = 0;
   int reset_release = 0;
-  int hold_until = 0;
-  bit hold_active = 1'b0;
+  int reset_trigger_edge = 0;
+  int reset_next_block = 0;
 
-  // ring
-  int ring_state = 0;
-  int ring_count = 0;
-  int ring_stage = 0;
+  // parameter tables
+  int core_table = -1;
+  real settle_ns = 0.0;
+  int ring_table = -1;
   int ring_updates = 0;
+  real last_update_ns = 0.0;
+  real shift_allowed_ns = 0.0;
+  int table_switches = 0;
+  int expected_switches = 0;
+  bit ring_program_done = 1'b0;
   bit ring_known = 1'b0;
-  bit ring_hold_request = 1'b0;
-  bit ring_hold_served = 1'b0;
-  int ring_hold_seen = 0;
   int blocks_before_final_update = -1;
   logic [RING_BITS-1:0] ring_model = '0;
-  logic [RING_BITS-1:0] ring_source = '0;
 
-  // second table of sets
-  bit reload_request = 1'b0;
-  bit reload_done = 1'b0;
-  int reload_step = 0;
-
-  localparam int RING_RESET = 0;
-  localparam int RING_SHIFT = 1;
-  localparam int RING_UPDATE = 2;
-  localparam int RING_WAIT = 3;
-  localparam int RING_NUDGE = 4;
-  localparam int RING_PARK = 5;
-  localparam int RING_STAGE_DONE = 4;
+  // ring reset trials
+  int trial_state = TRIAL_IDLE;
+  int trials_done = 0;
+  int trial_offset = 0;
+  real trial_edge_ns = 0.0;
+  real trial_release_ns = 0.0;
+  bit trial_ready_seen = 1'b0;
+  int trial_copies = 0;
+  int trial_next [0:1];
 
   // failure
   task automatic fail(input string reason);
@@ -221,9 +274,14 @@ module clary_fdu_tb;
     return int'(gap_seed % limit);
   endfunction
 
+  function automatic int ready_draw(input int limit);
+    ready_seed = xorshift(ready_seed);
+    return int'(ready_seed % limit);
+  endfunction
+
   // vector access
   function automatic int record_base(input int stream);
-    return 9 + (stream % block_count) * record_words;
+    return record_addr[stream_record[stream]];
   endfunction
 
   function automatic logic [127:0] header_of(input int stream);
@@ -236,88 +294,172 @@ module clary_fdu_tb;
   endfunction
 
   function automatic int content_of(input int stream);
-    return content_id[stream % block_count];
+    return record_content[stream_record[stream]];
   endfunction
+
+  function automatic int table_of(input int stream);
+    return record_table[stream_record[stream]];
+  endfunction
+
+  function automatic int file_of(input int stream);
+    return record_file[stream_record[stream]];
+  endfunction
+
+  task automatic add_stream(input int record);
+    if (stream_total >= MAX_STREAM) fail("more blocks than the bench can track");
+    stream_record[stream_total] = record;
+    stream_total++;
+  endtask
+
+  // files are placed one after another, each with its header, sets and records
+  task automatic load_file(input int f, inout int next_word);
+    string path = $sformatf("tests/cases/%s.memh", file_names[f]);
+    int base = next_word;
+    int blocks;
+    int last_new [0:7];
+    logic [127:0] header;
+
+    $readmemh(path, vec, base);
+    if (vec[base][127] !== 1'b0) fail($sformatf("no vectors in %s", path));
+    blocks = int'(vec[base][15:0]);
+    if (lanes == 0) begin
+      lanes = int'(vec[base][19:16]);
+      record_words = 17 + 8 * lanes + 16;
+    end
+    if (blocks < 1 || lanes < 1 || lanes > 4 || int'(vec[base][19:16]) != lanes
+        || record_count + blocks > MAX_RECORDS || base + 17 + blocks * record_words > MAX_WORDS)
+      fail($sformatf("bad vector header %h in %s", vec[base], path));
+    if (vec[base + 9 + blocks * record_words - 1][127] !== 1'b0)
+      fail($sformatf("%s is shorter than its header says", path));
+    table_present[2 * f] = 1'b1;
+    table_present[2 * f + 1] = vec[base][20];
+    if (vec[base][20] && vec[base + 9 + blocks * record_words + 7][127] !== 1'b0)
+      fail($sformatf("%s lacks its second table of sets", path));
+
+    for (int slot = 0; slot < 8; slot++) begin
+      last_new[slot] = -1;
+      table_bits[2 * f][43 * slot +: 43] = vec[base + 1 + slot][42:0];
+      table_bits[2 * f + 1][43 * slot +: 43] = vec[base + 9 + blocks * record_words + slot][42:0];
+    end
+    file_first[f] = record_count;
+    file_blocks[f] = blocks;
+    for (int b = 0; b < blocks; b++) begin
+      int r = record_count + b;
+      record_addr[r] = base + 9 + b * record_words;
+      header = vec[record_addr[r]];
+      if (header[78] && !table_present[2 * f + 1])
+        fail($sformatf("block %0d of %s takes a second table that is missing", b, path));
+      record_table[r] = 2 * f + int'(header[78]);
+      record_file[r] = f;
+      if (header[3] || last_new[header[2:0]] < 0) last_new[header[2:0]] = r;
+      record_content[r] = last_new[header[2:0]];
+    end
+    record_count += blocks;
+    next_word = base + 9 + blocks * record_words + (table_present[2 * f + 1] ? 8 : 0);
+  endtask
 
   // setup
   initial begin
     int seed;
-    int last_new [0:7];
-    logic [127:0] header;
+    int next_word;
 
     void'($value$plusargs("test=%s", test_name));
+    next_word = 0;
     if ($value$plusargs("seed=%d", seed)) begin
       ready_seed = ready_seed ^ seed;
       gap_seed = gap_seed ^ (seed * 7919);
       noise_seed = noise_seed ^ (seed * 104729);
     end
 
+    file_names[0] = "workload";
     case (test_name)
       "workload": ;
       "stall": random_ready = 1'b1;
-      "core_reset": core_resets = 1'b1;
+      "core_reset": begin
+        core_resets = 1'b1;
+        snapshot_filler = 1'b1;
+        passes = 2;
+      end
       "ring_reset": begin
         ring_resets = 1'b1;
         passes = 2;
+        file_names[1] = "reload";
+        file_count = 2;
       end
       "stall_offsets": offset_ready = 1'b1;
       "gaps": gaps = 1'b1;
-      "reuse": case_name = "reuse";
-      "ties": case_name = "ties";
-      "extremes": begin
-        case_name = "extremes";
-        random_ready = 1'b1;
+      "reuse": file_names[0] = "reuse";
+      "corner_cases": begin
+        file_names[0] = "ties";
+        file_names[1] = "extremes";
+        file_names[2] = "boundary";
+        file_names[3] = "uncoded";
+        file_count = 4;
+        random_ready_file = 1;
       end
-      "boundary": case_name = "boundary";
-      "dense": case_name = "dense";
-      "reload": case_name = "reload";
+      "dense": file_names[0] = "dense";
+      "reload": begin
+        file_names[0] = "reload";
+        switch_holds = 1'b1;
+        nudge_first_switch = 1'b1;
+      end
+      "snapshot_holds": begin
+        hold_bursts = 1'b1;
+        snapshot_filler = 1'b1;
+        passes = 2;
+      end
+      "waiting_receiver": begin
+        file_names[0] = "uncoded";
+        waiting_receiver = 1'b1;
+        passes = 3;
+      end
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
 
-    // bit 127 marks words the file did not fill
+    // bit 127 marks words the files did not fill
     for (int i = 0; i < MAX_WORDS; i++) vec[i] = {1'b1, 127'b0};
-    $readmemh($sformatf("tests/cases/%s.memh", case_name), vec);
-    if (vec[0][127] !== 1'b0) fail($sformatf("no vectors in tests/cases/%s.memh", case_name));
-    block_count = int'(vec[0][15:0]);
-    lanes = int'(vec[0][19:16]);
-    record_words = 17 + 8 * lanes + 16;
-    stream_total = block_count * passes;
-    if (block_count < 1 || lanes < 1 || lanes > 4 || stream_total > MAX_STREAM)
-      fail($sformatf("bad vector header %h", vec[0]));
-    if (vec[9 + block_count * record_words - 1][127] !== 1'b0)
-      fail($sformatf("tests/cases/%s.memh is shorter than its header says", case_name));
-    has_reload = vec[0][20];
-    if (has_reload && (vec[9 + block_count * record_words + 7][127] !== 1'b0 || passes != 1))
-      fail($sformatf("tests/cases/%s.memh lacks its second table of sets", case_name));
+    for (int t = 0; t < 2 * MAX_FILES; t++) begin
+      table_present[t] = 1'b0;
+      table_bits[t] = '0;
+    end
+    for (int f = 0; f < file_count; f++) load_file(f, next_word);
+
+    // the ring reset trials draw their blocks from the second file as they go
+    if (ring_resets) begin
+      for (int p = 0; p < passes; p++)
+        for (int b = 0; b < file_blocks[0]; b++) add_stream(b);
+    end else if (test_name == "reload") begin
+      for (int b = 0; b < file_blocks[0]; b++) add_stream(b);
+      for (int b = 0; b < 24; b++) add_stream(b);
+    end else begin
+      for (int p = 0; p < passes; p++)
+        for (int f = 0; f < file_count; f++)
+          for (int b = 0; b < file_blocks[f]; b++) add_stream(file_first[f] + b);
+    end
+    for (int s = 1; s < stream_total; s++)
+      if (table_of(s) != table_of(s - 1)) expected_switches++;
 
     for (int slot = 0; slot < 8; slot++) begin
-      last_new[slot] = -1;
       loaded_id[slot] = -1;
       loaded_edge[slot] = 0;
-      ring_target[43 * slot +: 43] = vec[1 + slot][42:0];
-      if (has_reload) reload_target[43 * slot +: 43] = vec[9 + block_count * record_words + slot][42:0];
     end
-    ring_source = ring_target;
-    for (int b = 0; b < block_count; b++) begin
-      header = vec[9 + b * record_words];
-      if (header[78] && !has_reload) fail($sformatf("block %0d takes a second table that is missing", b));
-      if (header[3] || last_new[header[2:0]] < 0) last_new[header[2:0]] = b;
-      content_id[b] = last_new[header[2:0]];
-    end
+    for (int d = 0; d < 4; d++) delays_drawn[d] = 0;
+    trial_next[0] = 0;
+    trial_next[1] = 0;
     for (int s = 0; s < MAX_STREAM; s++) begin
       block_state[s] = STATE_WAITING;
       first_level_edge[s] = -1;
       last_level_edge[s] = -1;
       sent_edge[s] = -1;
     end
-    for (int e = 0; e < MAX_EDGES; e++) ready_low[e] = 1'b0;
+    for (int e = 0; e < MAX_EDGES; e++) held[e] = 1'b0;
 
     // edge 0 inputs
     pt_in_valid = 1'(noise());
     for (int w = 0; w < 16; w++) pt_in_data[32 * w +: 32] = noise();
     pt_history[0] = {pt_in_valid, pt_in_data};
-    $display("test %s: %0d blocks of %0d candidates from tests/cases/%s.memh, %0d pass(es), clk %0.3f ns",
-             test_name, block_count, lanes, case_name, passes, period_ns);
+    $display("test %s: %0d blocks of %0d candidates from %0d file(s), first tests/cases/%s.memh, clk %0.3f ns",
+             test_name, stream_total, lanes, file_count, file_names[0], period_ns);
   end
 
   // clocks
@@ -337,8 +479,8 @@ module clary_fdu_tb;
   initial begin
     #1.337;
     forever begin
-      #5.0 ring_clk = 1'b1;
-      #5.0 ring_clk = 1'b0;
+      #RING_HALF_NS ring_clk = 1'b1;
+      #RING_HALF_NS ring_clk = 1'b0;
     end
   end
 
@@ -349,9 +491,13 @@ module clary_fdu_tb;
       edge_index++;
       if (edge_index >= MAX_EDGES) fail("run longer than the bench's edge limit");
       check_outputs();
-      plan_controls();
+      if (trial_state == TRIAL_DRAIN) trial_drain();
+      plan_reset();
       drive_residual();
       drive_snapshot();
+      place_reset();
+      plan_ready();
+      rst_n = !reset_planned;
       drive_pass_through();
       account_edge();
       check_end();
@@ -388,80 +534,25 @@ module clary_fdu_tb;
         fail($sformatf("pass-through mismatch: valid %b data %h, expected %b %h", pt_out_valid, pt_out_data,
                        expected_pt[512], expected_pt[511:0]));
     end
+
+    if (trial_state == TRIAL_RELEASED && res_ready) trial_ready_seen = 1'b1;
+    if (trial_state == TRIAL_NO_SETS && res_ready) fail("res_ready rose without a new ring_update");
   endtask
 
-  // rst_n and lvl_ready for the coming edge
-  task automatic plan_controls();
+  // rst_n for the coming edge
+  task automatic plan_reset();
     int n = edge_index;
-    bit ready = 1'b1;
     bit reset = 1'b0;
 
-    if (n < POWER_UP_RESET_CYCLES) reset = 1'b1;
-
-    if (random_ready) begin
-      ready_seed = xorshift(ready_seed);
-      ready = (ready_seed % 10) != 0;
+    if (!power_up_done) begin
+      // the core reset run keeps rst_n low until the ring has sent its sets
+      reset = n < POWER_UP_RESET_CYCLES
+              || (core_resets && (ring_updates == 0 || $realtime < last_update_ns + 3.0 * RING_PERIOD_NS));
+      if (!reset) power_up_done = 1'b1;
     end
 
-    if (offset_ready && out_block >= 1 && out_block < stream_total && last_level_edge[out_block - 1] >= 0
-        && n == last_level_edge[out_block - 1] + 1 + (out_block - 1) % 64) begin
-      ready = 1'b0;
-      offsets_hit[(out_block - 1) % 64] = 1'b1;
-    end
-
-    if (core_resets) plan_core_reset(ready, reset);
-
-    if (ring_hold_request && !ring_hold_served) begin
-      ring_hold_served = 1'b1;
-      hold_active = 1'b1;
-      hold_until = n + 400;
-    end
-    if (hold_active) begin
-      if (n >= hold_until) hold_active = 1'b0;
-      else ready = 1'b0;
-    end
-
-    rst_n = !reset;
-    lvl_ready = ready;
-  endtask
-
-  // three mid-traffic resets: the residual sender mid-block, the snapshot sender mid-snapshot
-  // soon after the previous reset, and the residual sender between blocks
-  task automatic plan_core_reset(inout bit ready, inout bit reset);
-    int n = edge_index;
-    int hold_cycles = reset_event == 0 ? 24 : 2;
-    int reset_cycles = reset_event == 2 ? 5 : reset_event == 1 ? 3 : 4;
-    string residual_place;
-    string snapshot_place;
-
-    if (reset_event >= 3) return;
-
-    if (reset_phase == 0 && ((reset_event == 0 && first_level_edge[20] >= 0)
-                             || (reset_event == 1 && n >= reset_release + 100)
-                             || (reset_event == 2 && blocks_checked >= 50))) begin
-      reset_phase = 1;
-      reset_count = 0;
-      res_pause = reset_event == 2;
-    end
-
-    if (reset_phase == 1) begin
-      ready = 1'b0;
-      if (reset_count < hold_cycles || (reset_count < 200 && !sender_placed())) reset_count++;
-      else begin
-        reset_phase = 2;
-        reset_count = 0;
-        residual_place = "between blocks";
-        snapshot_place = "between snapshots";
-        if (res_beat != 0) residual_place = "in a block";
-        if (ctx_beat != 0) snapshot_place = "in a snapshot";
-        $display("core reset %0d at edge %0d: residual sender %s, snapshot sender %s", reset_event, n,
-                 residual_place, snapshot_place);
-      end
-    end
-
-    if (reset_phase == 2) begin
-      ready = 1'b0;
-      if (reset_count < reset_cycles) begin
+    if (core_resets && reset_phase == 2) begin
+      if (reset_count < reset_cycles_of(reset_event)) begin
         reset = 1'b1;
         reset_count++;
       end else begin
@@ -471,8 +562,136 @@ module clary_fdu_tb;
       end
     end
 
-    if (reset_phase == 3) begin
-      if (reset_count < 6) begin
+    if (trial_state == TRIAL_IN_RESET) reset = 1'b1;
+    if (trial_state == TRIAL_ARMED) begin
+      if ($realtime + period_ns / 2.0 < trial_release_ns - 0.0005) reset = 1'b1;
+      else begin
+        trial_state = TRIAL_RELEASED;
+        $display("ring reset trial %0d: rst_n rises %0.3f ns after the ring_rst_n edge (offset %0d, phase %0.2f)",
+                 trials_done, $realtime + period_ns / 2.0 - trial_edge_ns, trial_offset,
+                 ($realtime + period_ns / 2.0 - trial_release_ns) / period_ns);
+      end
+    end
+
+    reset_planned = reset;
+    if (!reset) senders_reset = 1'b0;
+  endtask
+
+  function automatic int reset_cycles_of(input int event_index);
+    case (event_index)
+      1: return 3;
+      2: return 5;
+      3: return 3;
+      default: return 4;
+    endcase
+  endfunction
+
+  // six resets of rst_n alone: the residual sender mid-block under a held lvl_ready, the
+  // snapshot sender mid-snapshot, the residual sender between blocks, a first reset edge
+  // that moves a block's last beat and then one that moves a snapshot's (each followed at
+  // once by the next transfer), and both senders reset with the design mid-transfer. The
+  // last three wait until the first block after the previous reset has been checked.
+  function automatic bit reset_triggered();
+    int n = edge_index;
+    bit checked = reset_next_block < stream_total && block_state[reset_next_block] == STATE_DONE;
+    case (reset_event)
+      0: return first_level_edge[20] >= 0;
+      1: return n >= reset_release + 100;
+      2: return blocks_checked >= 50;
+      3: return checked && blocks_checked >= 70;
+      4, 5: return checked;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  function automatic bit reset_placed();
+    int last = 8 * lanes - 1;
+    case (reset_event)
+      0: return res_beat != 0;
+      1: return ctx_job >= 0 && ctx_beat != 0;
+      2: return res_beat == 0 && !res_pending;
+      3: return res_pending && res_beat == last && res_ready;
+      4: return ctx_pending && ctx_beat == 15 && ctx_ready;
+      5: return res_beat != 0 && (ctx_beat != 0 || edge_index >= reset_trigger_edge + 300);
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  // starts a reset on the coming edge once the senders stand where the event wants them
+  task automatic place_reset();
+    int n = edge_index;
+    int hold_cycles = reset_event == 0 ? 24 : 2;
+    string residual_place;
+    string snapshot_place;
+
+    if (!core_resets || reset_event >= CORE_RESET_EVENTS || !power_up_done) return;
+
+    if (reset_phase == 0 && reset_triggered()) begin
+      reset_phase = 1;
+      reset_count = 0;
+      reset_trigger_edge = n;
+      res_pause = reset_event == 2;
+    end
+
+    if (reset_phase == 1) begin
+      if (n > reset_trigger_edge + PLACE_LIMIT)
+        fail($sformatf("core reset %0d could not be placed", reset_event));
+      if (reset_event <= 2 && reset_count < hold_cycles) reset_count++;
+      else if (reset_placed()) begin
+        reset_phase = 2;
+        reset_count = 1;
+        reset_planned = 1'b1;
+        residual_place = "between blocks";
+        snapshot_place = "between snapshots";
+        if (res_beat != 0) residual_place = "in a block";
+        if (ctx_beat != 0) snapshot_place = "in a snapshot";
+        if (reset_event == 3) residual_place = "on the last beat of a block";
+        if (reset_event == 4) snapshot_place = ctx_junk ? "on the last beat of a junk snapshot"
+                                                        : "on the last beat of a snapshot";
+        $display("core reset %0d at edge %0d: residual sender %s, snapshot sender %s", reset_event, n,
+                 residual_place, snapshot_place);
+      end
+    end
+  endtask
+
+  // lvl_ready for the coming edge
+  task automatic plan_ready();
+    int n = edge_index;
+    bit ready = 1'b1;
+
+    if (random_ready && ready_draw(10) == 0) ready = 1'b0;
+    if (random_ready_file >= 0 && out_block < stream_total && file_of(out_block) == random_ready_file
+        && ready_draw(10) == 0)
+      ready = 1'b0;
+
+    if (offset_ready && out_block >= 1 && out_block < stream_total && last_level_edge[out_block - 1] >= 0
+        && n == last_level_edge[out_block - 1] + 1 + (out_block - 1) % 64) begin
+      ready = 1'b0;
+      offsets_hit[(out_block - 1) % 64] = 1'b1;
+    end
+
+    if (hold_bursts) plan_burst(ready);
+
+    // waits for lvl_valid, then 0 to 3 cycles more
+    if (waiting_receiver) begin
+      if (!lvl_valid) begin
+        valid_run = 0;
+        ready = 1'b0;
+      end else begin
+        if (valid_run == 0) begin
+          valid_delay = ready_draw(4);
+          delays_drawn[valid_delay]++;
+        end
+        ready = valid_run >= valid_delay;
+        valid_run++;
+      end
+    end
+
+    // the first reset comes under a held lvl_ready, the next two after a short hold
+    if (core_resets && reset_event <= 2
+        && ((reset_phase == 1 && (reset_event == 0 || reset_count < 2)) || reset_phase == 2)) ready = 1'b0;
+    if (core_resets && reset_phase == 3) begin
+      if (reset_event <= 2 && reset_count < 6) begin
         ready = 1'b0;
         reset_count++;
       end else begin
@@ -481,20 +700,83 @@ module clary_fdu_tb;
         res_pause = 1'b0;
       end
     end
+
+    if ($realtime < hold_until_ns) begin
+      ready = 1'b0;
+      if (lvl_valid) hold_engaged = 1'b1;
+    end
+
+    lvl_ready = ready;
   endtask
 
-  // the first reset finds the residual sender mid-block, the last between blocks
-  function automatic bit sender_placed();
-    case (reset_event)
-      0: return res_beat != 0;
-      2: return res_beat == 0 && !res_pending;
-      default: return 1'b1;
+  // one lvl_ready burst a block: 1 to 3 cycles from each level beat, then from each offset
+  // after the previous block (often before lvl_valid rises), then longer, then two bursts
+  // around one accepted beat
+  task automatic plan_burst(inout bit ready);
+    int n = edge_index;
+    int b = out_block % BURST_BLOCKS;
+    int quarter = b / (BURST_BLOCKS / 4);
+    int beat = b % 16;
+    bit start = 1'b0;
+
+    if (burst_left > 0) begin
+      ready = 1'b0;
+      burst_left--;
+      if (burst_left == 0 && burst_second > 0) burst_gap = 1;
+      return;
+    end
+    if (burst_gap > 0) begin
+      burst_gap = 0;
+      burst_left = burst_second;
+      burst_second = 0;
+      return;
+    end
+    if (out_block <= burst_block || out_block >= stream_total) return;
+
+    if (quarter == 1) begin
+      start = out_block >= 1 && last_level_edge[out_block - 1] >= 0
+              && n >= last_level_edge[out_block - 1] + 1 + (b * 21) % 64;
+    end else begin
+      start = lvl_valid && out_beat >= beat;
+    end
+    if (!start) return;
+
+    burst_block = out_block;
+    bursts_started++;
+    case (quarter)
+      0: burst_left = 1 + b / 16;
+      1: burst_left = 4 + (b % 6) * 7;
+      2: burst_left = 4 + (b % 5) * (b % 5) * 3;
+      default: begin
+        burst_left = 1 + b % 3;
+        burst_second = 1 + (b / 3) % 3;
+      end
     endcase
-  endfunction
+    ready = 1'b0;
+    burst_left--;
+    if (burst_left == 0 && burst_second > 0) burst_gap = 1;
+  endtask
+
+  // a trial parks the sender and lets the datapath drain before rst_n falls
+  task automatic trial_drain();
+    res_pause = 1'b1;
+    if (!res_pending && res_beat == 0 && out_block == res_block && ctx_job < 0 && !ctx_pending)
+      trial_state = TRIAL_IN_RESET;
+  endtask
 
   function automatic bit block_can_start(input int stream);
     int slot = slot_of(stream);
+    if (res_free_start) return 1'b1;
     return loaded_id[slot] == content_of(stream) && loaded_edge[slot] < edge_index;
+  endfunction
+
+  // the last blocks before a switch also wait until the next table is in the ring, so
+  // that they are still in the datapath when it is sent
+  function automatic bit table_ready(input int stream);
+    if (table_of(stream) != core_table || $realtime + period_ns / 2.0 < settle_ns) return 1'b0;
+    for (int t = stream + 1; t <= stream + SWITCH_LEAD_BLOCKS && t < stream_total; t++)
+      if (table_of(t) != core_table) return ring_table == table_of(t);
+    return 1'b1;
   endfunction
 
   // a slot is rewritten only after the first level beat of its last live user has moved
@@ -508,12 +790,8 @@ module clary_fdu_tb;
     return 1'b1;
   endfunction
 
-  // a block on the second table waits at its first beat until the reload has landed
-  function automatic bit table_ready(input int stream);
-    logic [127:0] header = header_of(stream);
-    if (!header[78] || reload_done) return 1'b1;
-    reload_request = 1'b1;
-    return 1'b0;
+  function automatic int first_unstarted();
+    return res_block + ((res_pending || res_beat > 0) ? 1 : 0);
   endfunction
 
   task automatic present_residual(input int stream, input int beat);
@@ -523,77 +801,106 @@ module clary_fdu_tb;
     res_data = vec[record_base(stream) + 17 + beat][87:0];
     res_mvbits = beat % 8 == 0 ? header[4 + 8 * cand +: 8] : 8'(noise());
     res_slot = beat == 0 ? header[2:0] : 3'(noise());
+    res_first = beat == 0;
     res_last = beat == 8 * lanes - 1;
     res_pending = 1'b1;
   endtask
 
   task automatic drive_residual();
     if (res_pending) return;
-    if (edge_index < POWER_UP_RESET_CYCLES) begin
-      res_valid = 1'b0;
-      return;
-    end
-    if (res_flush) begin
-      res_valid = 1'b1;
-      res_data = 88'({noise(), noise(), noise()});
-      res_mvbits = 8'(noise());
-      res_slot = 3'(noise());
-      res_last = 1'b1;
-      res_pending = 1'b1;
+    res_valid = 1'b0;
+    if ((senders_reset && reset_planned) || (res_wait_ready && !res_ready)) begin
     end else if (res_gap > 0) begin
       res_gap--;
-      res_valid = 1'b0;
     end else if (res_beat > 0) begin
       present_residual(res_block, res_beat);
     end else if (res_block < stream_total && !res_pause && block_can_start(res_block)
                  && table_ready(res_block)) begin
       present_residual(res_block, 0);
-    end else begin
-      res_valid = 1'b0;
     end
+    if (res_valid) res_wait_ready = 1'b0;
     if (!res_valid && gaps) begin
       res_data = 88'({noise(), noise(), noise()});
+      res_first = 1'(noise());
       res_last = 1'(noise());
     end
   endtask
 
-  task automatic present_snapshot(input int stream, input int beat);
+  task automatic present_snapshot(input int beat);
     ctx_valid = 1'b1;
-    ctx_data = vec[record_base(stream) + 1 + beat][63:0];
-    ctx_slot = beat == 0 ? 3'(slot_of(stream)) : 3'(noise());
+    ctx_data = ctx_junk ? {noise(), noise()} : vec[record_base(ctx_job) + 1 + beat][63:0];
+    ctx_slot = beat == 0 ? 3'(ctx_slot_of_job) : 3'(noise());
+    ctx_first = beat == 0;
     ctx_last = beat == 15;
     ctx_pending = 1'b1;
   endtask
 
-  task automatic drive_snapshot();
-    if (ctx_pending) return;
-    if (edge_index < POWER_UP_RESET_CYCLES) begin
-      ctx_valid = 1'b0;
-      return;
+  // junk goes to the slot whose next reader is furthest off, once its last reader has
+  // started its output, and the real snapshot is sent again before that next reader
+  function automatic int junk_slot();
+    int start = first_unstarted();
+    int best = -1;
+    int best_next = -1;
+    for (int slot = 0; slot < 8; slot++) begin
+      int next = stream_total + 8;
+      int last = -1;
+      bit allowed;
+      for (int t = start; t < stream_total; t++)
+        if (slot_of(t) == slot) begin
+          next = t;
+          break;
+        end
+      for (int p = start - 1; p >= 0; p--)
+        if (slot_of(p) == slot) begin
+          last = p;
+          break;
+        end
+      allowed = last < 0 || block_state[last] == STATE_DROPPED
+                || (first_level_edge[last] >= 0 && first_level_edge[last] < edge_index);
+      if (allowed && next >= start + 2 && next > best_next) begin
+        best = slot;
+        best_next = next;
+      end
     end
+    if (best >= 0 && best_next < snap_next) snap_next = best_next;
+    return best;
+  endfunction
+
+  task automatic drive_snapshot();
+    int slot;
+    if (ctx_pending) return;
     ctx_valid = 1'b0;
-    if (ctx_flush) begin
-      ctx_valid = 1'b1;
-      ctx_data = {noise(), noise()};
-      ctx_slot = 3'(noise());
-      ctx_last = 1'b1;
-      ctx_pending = 1'b1;
+    if ((senders_reset && reset_planned) || (ctx_wait_ready && !ctx_ready)) begin
     end else if (ctx_gap > 0) begin
       ctx_gap--;
     end else if (ctx_job >= 0) begin
-      present_snapshot(ctx_job, ctx_beat);
+      present_snapshot(ctx_beat);
     end else begin
       while (snap_next < stream_total && ctx_job < 0) begin
         if (loaded_id[slot_of(snap_next)] == content_of(snap_next)) snap_next++;
         else if (rewrite_allowed(snap_next)) begin
           ctx_job = snap_next;
+          ctx_slot_of_job = slot_of(snap_next);
+          ctx_junk = 1'b0;
           ctx_beat = 0;
-          present_snapshot(ctx_job, 0);
+          present_snapshot(0);
         end else break;
       end
+      if (ctx_job < 0 && snapshot_filler && res_block < stream_total) begin
+        slot = junk_slot();
+        if (slot >= 0) begin
+          ctx_job = 0;
+          ctx_slot_of_job = slot;
+          ctx_junk = 1'b1;
+          ctx_beat = 0;
+          present_snapshot(0);
+        end
+      end
     end
+    if (ctx_valid) ctx_wait_ready = 1'b0;
     if (!ctx_valid && gaps) begin
       ctx_data = {noise(), noise()};
+      ctx_first = 1'(noise());
       ctx_last = 1'(noise());
     end
   endtask
@@ -608,21 +915,23 @@ module clary_fdu_tb;
   task automatic account_edge();
     int n = edge_index;
     bit lvl_moves = lvl_valid && lvl_ready;
+    bit res_moves = res_valid && res_ready;
+    bit ctx_moves = ctx_valid && ctx_ready;
 
     if (lvl_moves) check_level_beat();
     lvl_stalled = lvl_valid && !lvl_ready && rst_n;
     lvl_stalled_beat = {lvl_valid, lvl_cand, lvl_last, lvl_data};
+    held[n] = lvl_valid && !lvl_ready && rst_n;
+    if (held[n] && ctx_moves) writes_under_hold++;
 
-    if (res_valid && res_ready) residual_moved();
-    if (ctx_valid && ctx_ready) snapshot_moved();
-    if (lvl_moves || (res_valid && res_ready) || (ctx_valid && ctx_ready) || ring_state == RING_SHIFT)
-      last_progress = n;
+    if (res_moves) residual_moved();
+    if (ctx_moves) snapshot_moved();
+    if (lvl_moves || res_moves || ctx_moves || ring_shifting) last_progress = n;
     if (n - last_progress > PROGRESS_LIMIT)
       fail($sformatf("no beat moved for %0d cycles (next block %0d, next level block %0d)",
                      PROGRESS_LIMIT, res_block, out_block));
 
-    ready_low[n] = !lvl_ready;
-    if (!rst_n && rst_previous && n >= POWER_UP_RESET_CYCLES) apply_core_reset();
+    if (!rst_n && rst_previous) apply_core_reset();
     if (rst_n && !rst_previous) rst_release_edge = n;
     rst_previous = rst_n;
   endtask
@@ -643,9 +952,10 @@ module clary_fdu_tb;
     base = record_base(out_block);
     expected = vec[base + 17 + 8 * lanes + out_beat][63:0];
     if (lvl_data !== expected || lvl_cand !== header[37:36] || lvl_last !== (out_beat == 15))
-      fail($sformatf("block %0d beat %0d: data %h cand %0d last %b, expected %h cand %0d last %b",
-                     out_block, out_beat, lvl_data, lvl_cand, lvl_last, expected, header[37:36],
-                     out_beat == 15));
+      fail($sformatf("block %0d (%s block %0d) beat %0d: data %h cand %0d last %b, expected %h cand %0d last %b",
+                     out_block, file_names[file_of(out_block)],
+                     stream_record[out_block] - file_first[file_of(out_block)], out_beat, lvl_data,
+                     lvl_cand, lvl_last, expected, header[37:36], out_beat == 15));
 
     if (out_beat == 0) first_level_edge[out_block] = edge_index;
     out_beat++;
@@ -662,11 +972,10 @@ module clary_fdu_tb;
     int n = edge_index;
 
     res_pending = 1'b0;
-    if (res_flush) begin
-      res_flush = 1'b0;
-      return;
+    if (res_beat == 0) begin
+      res_free_start = 1'b0;
+      if (!res_discard) block_state[res_block] = STATE_SENDING;
     end
-    if (res_beat == 0 && !res_discard) block_state[res_block] = STATE_SENDING;
     if (res_beat == 8 * lanes - 1) begin
       if (!res_discard) begin
         block_state[res_block] = STATE_SENT;
@@ -684,21 +993,19 @@ module clary_fdu_tb;
 
   task automatic snapshot_moved();
     int n = edge_index;
-    int slot;
+    int slot = ctx_slot_of_job;
 
     ctx_pending = 1'b0;
-    if (ctx_flush) begin
-      ctx_flush = 1'b0;
-      return;
-    end
+    if (ctx_beat == 0) loaded_id[slot] = -1;
     if (ctx_beat == 15) begin
-      slot = slot_of(ctx_job);
-      if (!ctx_discard) begin
+      if (ctx_junk) junk_snapshots++;
+      else if (!ctx_discard) begin
         loaded_id[slot] = content_of(ctx_job);
         loaded_edge[slot] = n;
         snap_next = ctx_job + 1;
       end
       ctx_discard = 1'b0;
+      ctx_junk = 1'b0;
       ctx_job = -1;
       ctx_beat = 0;
       if (gaps && gap_draw(3) == 0) ctx_gap = 1 + gap_draw(40);
@@ -708,9 +1015,11 @@ module clary_fdu_tb;
     end
   endtask
 
-  // the first edge of a reset drops every block and snapshot with a moved beat
+  // the first edge of a reset drops every block and snapshot with a moved beat. A sender
+  // that is not reset finishes its transfer for the design to discard
   task automatic apply_core_reset();
     int next_block;
+    bit abandon = core_resets && reset_event == 5 && reset_phase == 2;
 
     for (int s = out_block; s <= res_block && s < stream_total; s++) begin
       if (block_state[s] == STATE_SENDING || block_state[s] == STATE_SENT) begin
@@ -719,26 +1028,29 @@ module clary_fdu_tb;
       end
     end
 
-    if (res_beat > 0) begin
-      res_discard = 1'b1;
-      next_block = res_block + 1;
-    end else begin
-      res_flush = 1'b1;
+    next_block = res_beat > 0 ? res_block + 1 : res_block;
+    if (abandon) begin
+      if (res_beat > 0) res_block++;
+      res_beat = 0;
       res_pending = 1'b0;
-      next_block = res_block;
+      ctx_job = -1;
+      ctx_beat = 0;
+      ctx_junk = 1'b0;
+      ctx_pending = 1'b0;
+      senders_reset = 1'b1;
+      res_wait_ready = 1'b1;
+      ctx_wait_ready = 1'b1;
+    end else begin
+      if (res_beat > 0) res_discard = 1'b1;
+      if (ctx_beat > 0) ctx_discard = 1'b1;
     end
     res_gap = 0;
-
-    if (ctx_beat > 0) ctx_discard = 1'b1;
-    else begin
-      ctx_flush = 1'b1;
-      ctx_pending = 1'b0;
-      ctx_job = -1;
-    end
     ctx_gap = 0;
+    res_free_start = 1'b1;
 
     for (int slot = 0; slot < 8; slot++) loaded_id[slot] = -1;
     snap_next = next_block;
+    reset_next_block = next_block;
     out_block = next_block;
     out_beat = 0;
     lvl_stalled = 1'b0;
@@ -749,26 +1061,38 @@ module clary_fdu_tb;
   task automatic check_end();
     bit done;
 
-    done = res_block == stream_total && !res_pending && !res_flush && out_block == stream_total
-           && ring_stage == RING_STAGE_DONE && (!core_resets || reset_event == 3);
+    done = res_block == stream_total && !res_pending && out_block == stream_total && ring_program_done
+           && (!core_resets || reset_event == CORE_RESET_EVENTS) && trial_state == TRIAL_IDLE;
     if (!done) return;
     drain_count++;
     if (drain_count < DRAIN_CYCLES) return;
 
     if (blocks_checked + blocks_dropped != stream_total)
       fail($sformatf("%0d blocks checked and %0d dropped of %0d", blocks_checked, blocks_dropped, stream_total));
-    if (core_resets && (core_reset_count != 3 || blocks_checked < stream_total / 2))
+    if (core_resets && (core_reset_count != CORE_RESET_EVENTS || blocks_checked < stream_total / 2))
       fail($sformatf("core resets %0d, blocks checked %0d", core_reset_count, blocks_checked));
     if (ring_resets && (blocks_before_final_update < 0 || blocks_checked - blocks_before_final_update < 8))
       fail("too few blocks after the last ring update");
-    if (has_reload && !reload_done) fail("second table of sets never sent");
+    if (ring_resets && trials_done != TRIALS) fail($sformatf("%0d of %0d ring reset trials", trials_done, TRIALS));
+    if (table_switches != expected_switches)
+      fail($sformatf("%0d table switches, expected %0d", table_switches, expected_switches));
     if (offset_ready && offsets_hit != '1)
       fail($sformatf("stall offsets not all reached: %h", offsets_hit));
+    if (hold_bursts && (bursts_started != stream_total || writes_under_hold < stream_total))
+      fail($sformatf("%0d bursts of %0d blocks, %0d snapshot beats under a hold", bursts_started,
+                     stream_total, writes_under_hold));
+    if (waiting_receiver && (delays_drawn[0] == 0 || delays_drawn[1] == 0 || delays_drawn[2] == 0
+                             || delays_drawn[3] == 0))
+      fail("receiver delays not all drawn");
 
+    if (waiting_receiver) check_waiting_cost();
     if (test_name == "workload") report_block_cycles();
     if (test_name == "stall") report_stall();
-    $display("%0d blocks checked, %0d dropped, %0d core resets, %0d ring updates",
-             blocks_checked, blocks_dropped, core_reset_count, ring_updates);
+    if (ring_resets) $display("%0d of %0d ring reset trials kept the sets", trial_copies, TRIALS);
+    if (hold_bursts)
+      $display("%0d junk snapshots, %0d snapshot beats moved under a hold", junk_snapshots, writes_under_hold);
+    $display("%0d blocks checked, %0d dropped, %0d core resets, %0d ring updates, %0d table switches",
+             blocks_checked, blocks_dropped, core_reset_count, ring_updates, table_switches);
     $display("BENCH PASS");
     finishing = 1'b1;
     $finish;
@@ -782,132 +1106,237 @@ module clary_fdu_tb;
     $display("FIGURE block_cycles %0f", cycles);
   endtask
 
+  // the waiting receiver costs the datapath only the cycles in which a beat waited
+  task automatic check_waiting_cost();
+    int first = WARM_UP_BLOCKS;
+    int last = stream_total - 1;
+    int window = last_level_edge[last] - last_level_edge[first];
+    int stalls = 0;
+    for (int e = last_level_edge[first]; e < last_level_edge[last]; e++) stalls += held[e];
+    $display("%0d cycles for %0d blocks with %0d cycles of a waiting beat", window, last - first, stalls);
+    if (window > 64 * (last - first) + stalls)
+      fail($sformatf("%0d cycles for %0d blocks, more than 64 a block and %0d held", window, last - first, stalls));
+  endtask
+
+  // a stalled cycle is one with a level beat waiting and lvl_ready low
   task automatic report_stall();
     int first = WARM_UP_BLOCKS;
     int last = stream_total - 1;
     int window = last_level_edge[last] - last_level_edge[first];
     int stalls = 0;
     real lost;
-    for (int e = last_level_edge[first]; e < last_level_edge[last]; e++) stalls += ready_low[e];
+    for (int e = last_level_edge[first]; e < last_level_edge[last]; e++) stalls += held[e];
     lost = real'(window) / 64.0 - real'(last - first);
     $display("FIGURE stall_cycles %0d", stalls);
     $display("FIGURE stall_lost_blocks %0f", lost);
   endtask
 
-  // ring_clk domain, one step before every rising edge
-  always @(negedge ring_clk) begin
-    if (!failed && !finishing) ring_step();
-  end
-
-  task automatic ring_step();
+  // ring_clk domain: one step before every rising edge
+  task automatic ring_cycle(input bit reset, input bit shift, input bit update, input bit data);
+    @(negedge ring_clk);
+    while (failed || finishing) @(negedge ring_clk);
     if (ring_known && ring_out !== ring_model[0])
       fail($sformatf("ring_out %b, expected %b", ring_out, ring_model[0]));
 
-    ring_rst_n = 1'b1;
-    ring_shift = 1'b0;
-    ring_update = 1'b0;
     ring_seed = xorshift(ring_seed);
-    ring_in = ring_seed[0];
-    case (ring_state)
-      RING_RESET: begin
-        ring_rst_n = 1'b0;
-        ring_count++;
-        if (ring_count == RING_RESET_CYCLES) begin
-          ring_state = RING_SHIFT;
-          ring_count = 0;
-        end
-      end
-      RING_SHIFT: begin
-        ring_shift = 1'b1;
-        ring_in = ring_source[ring_count];
-        ring_count++;
-        if (ring_count == RING_BITS) ring_state = reload_step == 1 ? RING_PARK : RING_UPDATE;
-      end
-      RING_PARK: if (reload_request) ring_state = RING_UPDATE;
-      RING_UPDATE: begin
-        ring_update = 1'b1;
-        ring_updates++;
-        ring_count = 0;
-        // both mid-traffic reloads send a second update into the transfer in flight
-        if (reload_step == 1) begin
-          reload_step = 2;
-          ring_state = RING_NUDGE;
-        end else if (!(ring_stage == 1 && ring_updates == 2)) begin
-          ring_state = RING_WAIT;
-        end
-      end
-      RING_NUDGE: begin
-        ring_shift = 1'b1;
-        ring_in = reload_target[RING_BITS-1];
-        ring_state = RING_UPDATE;
-      end
-      default: begin
-        ring_count++;
-        plan_ring_stage();
-        plan_reload();
-      end
-    endcase
+    ring_rst_n = !reset;
+    ring_shift = shift;
+    ring_update = update;
+    ring_in = shift ? data : ring_seed[0];
+    ring_shifting = shift;
+    if (update) begin
+      ring_updates++;
+      last_update_ns = $realtime + RING_HALF_NS;
+      shift_allowed_ns = last_update_ns + SETTLE_RING_CYCLES * RING_PERIOD_NS;
+    end
 
-    if (!ring_rst_n) begin
+    if (reset) begin
       ring_model = '0;
       ring_known = 1'b1;
-    end else if (ring_shift) begin
-      ring_model = {ring_in, ring_model[RING_BITS-1:1]};
+    end else if (shift) begin
+      ring_model = {data, ring_model[RING_BITS-1:1]};
     end
   endtask
 
-  // The second table goes in one bit short of its place while traffic flows, and is updated
-  // once the sender waits for it. The ring then moves one bit and is updated again while the
-  // first transfer is still in flight, so the core must end on the copy that the held update
-  // takes when the first transfer ends.
-  task automatic plan_reload();
-    case (reload_step)
-      0: if (has_reload && ring_count >= 8) begin
-        reload_step = 1;
-        ring_source = {reload_target[RING_BITS-2:0], 1'b0};
-        ring_state = RING_SHIFT;
-        ring_count = 0;
-      end
-      2: if (ring_count >= 24) begin
-        reload_step = 3;
-        reload_done = 1'b1;
-        $display("second table of sets sent by edge %0d with %0d blocks checked", edge_index, blocks_checked);
-      end
-      default: ;
-    endcase
+  task automatic ring_idle(input int cycles);
+    repeat (cycles) ring_cycle(1'b0, 1'b0, 1'b0, 1'b0);
   endtask
 
-  // reload the same sets mid-traffic, then reset the ring under a held lvl_ready and reload
-  task automatic plan_ring_stage();
-    if (!ring_resets) begin
-      ring_stage = RING_STAGE_DONE;
-      return;
+  task automatic ring_reset_pulse();
+    repeat (RING_RESET_CYCLES) ring_cycle(1'b1, 1'b0, 1'b0, 1'b0);
+  endtask
+
+  task automatic ring_send(input logic [RING_BITS-1:0] bits);
+    for (int i = 0; i < RING_BITS; i++) ring_cycle(1'b0, 1'b1, 1'b0, bits[i]);
+  endtask
+
+  task automatic ring_send_update();
+    ring_cycle(1'b0, 1'b0, 1'b1, 1'b0);
+  endtask
+
+  // the core may take a table from the update on, and blocks may use it 9 ring cycles later
+  task automatic ring_take(input int table_index, input bit settle);
+    core_table = table_index;
+    settle_ns = settle ? last_update_ns + SETTLE_RING_CYCLES * RING_PERIOD_NS : 0.0;
+  endtask
+
+  initial begin : ring_program
+    ring_reset_pulse();
+    ring_table = table_of(0);
+    ring_send(table_bits[ring_table]);
+    ring_take(ring_table, 1'b0);
+    ring_send_update();
+    if (ring_resets) begin
+      ring_reset_stages();
+      ring_reset_trials();
     end
-    case (ring_stage)
-      0: if (blocks_checked >= 8 && ring_count >= 8) begin
-        ring_stage = 1;
-        ring_state = RING_SHIFT;
-        ring_count = 0;
-      end
-      1: if (ring_count >= 20) begin
-        ring_stage = 2;
-        ring_hold_request = 1'b1;
-      end
-      2: begin
-        if (hold_active) ring_hold_seen++;
-        if (ring_hold_seen >= 3) begin
-          ring_stage = 3;
-          ring_state = RING_RESET;
-          ring_count = 0;
-          $display("ring reset at edge %0d with %0d blocks checked", edge_index, blocks_checked);
+    ring_program_done = 1'b1;
+    serve_tables();
+  end
+
+  // the next table is shifted in while the current one flows, and updated once the sender
+  // stands at its first block. The first reload switch goes in one bit short and is
+  // updated, then moved one bit and updated again while that transfer is in flight, so the
+  // core must end on the copy of the held update
+  task automatic serve_tables();
+    int next;
+    int target;
+    int in_flight;
+    bit nudge;
+    forever begin
+      next = -1;
+      for (int t = first_unstarted(); t < stream_total; t++)
+        if (table_of(t) != core_table) begin
+          next = t;
+          break;
+        end
+      if (next < 0) ring_idle(1);
+      else begin
+        target = table_of(next);
+        nudge = nudge_first_switch && table_switches == 0;
+        if (ring_table != target) begin
+          while ($realtime + RING_HALF_NS < shift_allowed_ns) ring_idle(1);
+          ring_send(nudge ? {table_bits[target][RING_BITS-2:0], 1'b0} : table_bits[target]);
+          ring_table = target;
+        end
+        while (first_unstarted() != next) ring_idle(1);
+        if (switch_holds) begin
+          hold_engaged = 1'b0;
+          hold_until_ns = 1.0e12;
+          for (int wait_cycles = 0; wait_cycles < 20 && !hold_engaged; wait_cycles++) ring_idle(1);
+          if (!hold_engaged) fail("no level beat waited under the hold before a table switch");
+        end
+        ring_send_update();
+        if (nudge) begin
+          ring_cycle(1'b0, 1'b1, 1'b0, table_bits[target][RING_BITS-1]);
+          ring_send_update();
+        end
+        ring_take(target, 1'b1);
+        table_switches++;
+        $display("table %0d updated at %0.3f ns for block %0d, %0d blocks checked", target, last_update_ns,
+                 next, blocks_checked);
+        if (switch_holds) begin
+          hold_until_ns = table_switches == 1 ? settle_ns : last_update_ns + 40.0 * RING_PERIOD_NS;
+          while ($realtime + RING_PERIOD_NS < settle_ns) ring_idle(1);
+          in_flight = 0;
+          for (int s = 0; s < next; s++) in_flight += block_state[s] == STATE_SENT;
+          $display("%0d blocks of the old table in the datapath when the copy landed", in_flight);
+          if (in_flight < 2) fail("too few blocks of the old table in the datapath at the copy");
         end
       end
-      3: begin
-        ring_stage = RING_STAGE_DONE;
-        blocks_before_final_update = blocks_checked;
+    end
+  endtask
+
+  // same sets again with a held second update, then a ring reset under a held lvl_ready
+  task automatic ring_reset_stages();
+    while (blocks_checked < 8) ring_idle(1);
+    ring_idle(8);
+    ring_send(table_bits[ring_table]);
+    ring_send_update();
+    ring_send_update();
+    ring_idle(20);
+
+    hold_engaged = 1'b0;
+    hold_until_ns = $realtime + 400.0 * period_ns;
+    for (int wait_cycles = 0; wait_cycles < 20 && !hold_engaged; wait_cycles++) ring_idle(1);
+    ring_idle(3);
+    $display("ring reset at %0.3f ns with %0d blocks checked", $realtime + RING_HALF_NS, blocks_checked);
+    ring_reset_pulse();
+    ring_send(table_bits[ring_table]);
+    ring_send_update();
+    blocks_before_final_update = blocks_checked;
+  endtask
+
+  // rst_n rises -8 to +3 clk cycles from the ring_rst_n edge, then -3 to 0 at early and
+  // late phases, while a transfer waits for the core. The two tables alternate, so that a
+  // cleared or stale copy shows in the levels
+  task automatic ring_reset_trials();
+    int target;
+    int extra;
+    real phase;
+    real edge_ns;
+    real want;
+    real offset_ns;
+
+    while (res_block < stream_total || out_block < stream_total) ring_idle(1);
+    for (int k = 0; k < TRIALS; k++) begin
+      target = 2 + k % 2;
+      trial_offset = k < 12 ? k - 8 : (k - 12) % 4 - 3;
+      want = k < 12 ? 0.5 : (k < 16 ? 0.1 : 0.9);
+      trial_state = TRIAL_DRAIN;
+      while (trial_state != TRIAL_IN_RESET) ring_idle(1);
+
+      core_table = -1;
+      ring_send(table_bits[target]);
+      ring_table = target;
+      ring_send_update();
+      ring_idle(2);
+
+      // ring edge for the wanted phase
+      extra = 2;
+      for (int tries = 0; tries < 200; tries++) begin
+        edge_ns = $realtime + RING_HALF_NS + RING_PERIOD_NS * (extra + tries + 1);
+        offset_ns = edge_ns + trial_offset * period_ns;
+        phase = $ceil(offset_ns / period_ns - 0.5 - 1.0e-6) + 0.5 - offset_ns / period_ns;
+        if (phase - want < 0.05 && want - phase < 0.05) begin
+          extra = extra + tries;
+          break;
+        end
       end
-      default: ;
-    endcase
+      trial_edge_ns = $realtime + RING_HALF_NS + RING_PERIOD_NS * (extra + 1);
+      trial_release_ns = trial_edge_ns + trial_offset * period_ns;
+      trial_ready_seen = 1'b0;
+      trial_state = TRIAL_ARMED;
+      ring_idle(extra);
+      ring_reset_pulse();
+      ring_idle(12);
+      if (trial_state != TRIAL_RELEASED) fail("rst_n did not rise in its ring reset trial");
+
+      if (trial_ready_seen) trial_copies++;
+      $display("ring reset trial %0d: the core %s", k,
+               trial_ready_seen ? "took the sets that the ring last sent" : "holds no sets, which are sent again");
+      if (!trial_ready_seen) begin
+        trial_state = TRIAL_NO_SETS;
+        ring_send(table_bits[target]);
+        trial_state = TRIAL_IDLE;
+        ring_send_update();
+      end
+      ring_take(target, 1'b0);
+      for (int b = 0; b < TRIAL_BLOCKS; b++) begin
+        int side = target - 2;
+        int first = file_first[1];
+        int record;
+        do begin
+          record = first + trial_next[side];
+          trial_next[side] = (trial_next[side] + 1) % file_blocks[1];
+        end while (record_table[record] != target);
+        add_stream(record);
+      end
+      trial_state = TRIAL_IDLE;
+      trials_done++;
+      res_pause = 1'b0;
+      while (res_block < stream_total || out_block < stream_total) ring_idle(1);
+    end
   endtask
 
 endmodule
