@@ -5,6 +5,12 @@ The plan was reviewed against the requirements before design work started,
 by reviewers who had no part in it. Each finding below came with a failing
 case, and the plan was changed as the table states.
 
+R14 to R19 come from a second reading of the plan and the requirements,
+after the first full layout. Each case got a bench run, which was run on
+the design as it then stood (RTL of commit cf15243) and again after the
+fix. R14 and R18 passed there, and the plan's text was made to say what
+the design already did. The other four failed and were fixed in the RTL.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 8 35 30 22
@@ -21,8 +27,9 @@ case, and the plan was changed as the table states.
        flight is lost and the next coefficient is decided twice.
      - On a held cycle the read enable is low and the macro model keeps its
        output word. The level memory reads hold the same way.
-     - bench run ``stall_offsets`` (one-cycle stall at every offset of a
-       block) and ``stall``
+     - bench runs ``stall_offsets`` (one-cycle low ready at every offset
+       of a block), ``snapshot_holds`` (holds that start at each level
+       beat and at every offset) and ``stall``
    * - R2
      - high
      - The lanes switch rates, scale and lambda at block start while the
@@ -38,8 +45,8 @@ case, and the plan was changed as the table states.
        is not known 16 cycles ahead.
      - The coded flag of the sub-block just finished is loop state for the
        first positions of the next one.
-     - bench run ``boundary`` (model cases with one level of (0,1) close to
-       a level boundary)
+     - bench run ``corner_cases`` (vectors ``boundary``: one level of
+       (0,1) close to a level boundary)
    * - R4
      - high
      - One lambda multiplier builds the 70 table entries in about 76 cycles,
@@ -118,3 +125,67 @@ case, and the plan was changed as the table states.
        earlier, with no full addition of the chosen cost, which is added a
        stage later. SLVT on the loop cells is budgeted within the 32%.
      - placed timing at SS, decision-loop paths
+   * - R14
+     - high
+     - The rate unit reads a snapshot word, the datapath is held before the
+       word is taken, and a staged snapshot write takes the single port in
+       the held cycle. The plan relied on the macro keeping its read word,
+       which it promises only over idle cycles, so the block would be
+       priced with a wrong context.
+     - The snapshot memory and the table build are not on the hold, and
+       each read word is registered on the edge after the read. The plan
+       now says so, and the memory model loses its read word on a write.
+       No RTL change was needed.
+     - bench run ``snapshot_holds`` (low-ready bursts at every level beat
+       while snapshots stream back to back)
+   * - R15
+     - high
+     - A receiver that waits for lvl_valid before it raises lvl_ready is
+       legal on a valid/ready link, but a low ready held the whole
+       datapath, so no beat ever reached the output and the block hung.
+     - The ready port registers take lvl_ready ORed with the inverse of
+       lvl_valid, so a low ready holds the datapath only while a beat
+       waits. stall_cycles counts those cycles.
+     - bench run ``waiting_receiver``, figures stall_cycles and
+       stall_lost_blocks of run ``stall``
+   * - R16
+     - high
+     - After rst_n the links discarded beats up to the next last flag. A
+       sender that starts cleanly at power-on loses its first snapshot and
+       block, and a block whose last beat moved on the first reset edge
+       makes the link discard the whole next block.
+     - res_first and ctx_first mark the first beat of each transfer, and
+       after rst_n each link discards beats until the next first beat.
+     - bench run ``core_reset`` (power-on, resets mid-block, mid-snapshot,
+       between blocks and on the edge of a last beat)
+   * - R17
+     - high
+     - ring_rst_n cleared the update registers while the core's
+       synchroniser could still show the request, so a core copy in those
+       cycles took cleared or changing sets, and every later block was
+       priced with them.
+     - The update registers are not reset. ring_rst_n clears the request,
+       the shift register and the valid flag only.
+     - bench run ``ring_reset`` (rst_n released at 20 offsets around the
+       ring reset edge)
+   * - R18
+     - medium
+     - A parameter update lands while blocks are in flight, and no port
+       shows when it has landed, so the controller cannot tell which block
+       takes the new set.
+     - Each block already carries the set that it took when its first beat
+       moved, and the core copy waits for neither a block boundary nor
+       lvl_ready. The interface now gives the time after ring_update from
+       which a block takes the new set.
+     - bench run ``reload`` (two table changes under a held lvl_ready)
+   * - R19
+     - medium
+     - A candidate whose sub-blocks 1 or 2 end all zero below its last
+       position was charged the significance flags of those sub-blocks,
+       which HEVC does not send, and could lose to a dearer candidate. The
+       model shared the fault, so the comparison passed.
+     - The significance rates of sub-blocks 1 and 2 join the total only
+       when the sub-block is coded, in the specification, the model and
+       the lanes.
+     - bench run ``corner_cases`` (vectors ``uncoded``: 15 blocks whose
+       winner changes under the rule, and 6 ties)

@@ -57,7 +57,7 @@ reason = "acknowledge and set-needed levels from the core, each taken by a two-f
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.update_reg*"]
-reason = "the update registers hold still from the request until the acknowledge returns, and the core copies them only when the synchronised request is new"
+reason = "the update registers hold still from the request until the acknowledge returns, ring_rst_n leaves them as they are, and the core copies them only when the synchronised request is new"
 
 # register names that synthesis writes otherwise than the RTL reader
 [[retimed]]
