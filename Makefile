@@ -18,7 +18,7 @@ include tools/tools.mk
 
 COMMON := flow/common.tcl flow/settings.tcl constraints/func.sdc
 
-.PHONY: ci signoff all synth floorplan pdn gpl place picture final-picture equivalence check-floorplan check-floorplan-bad check-guards clean FORCE
+.PHONY: ci signoff all synth floorplan pdn gpl place picture final-picture readme-picture equivalence check-floorplan check-floorplan-bad check-guards clean FORCE
 all: place picture check-floorplan
 
 # a stage runs again when the content of its inputs changes: each keeps the sums of what it read
@@ -108,6 +108,10 @@ $(FLOW_DIR)/reports/final.png: $(FLOW_DIR)/final_picture.sha256 $(FLOW_DIR)/fina
 
 final-picture: $(FLOW_DIR)/reports/final.png
 
+# the README's picture, committed
+readme-picture: $(FLOW_DIR)/reports/final.png
+	magick $< -resize 800x -colors 256 PNG8:doc/layout.png
+
 # equivalence of the placed netlist with the RTL
 $(LEC_DIR)/inputs.sha256: $(FLOW_DIR)/4_place.odb FORCE
 	$(call stamp,$(RTL_SOURCES) $(FLOW_DIR)/4_place.odb $(LEC_JOB_FILE),$(LEC_REF) $(PARAMETERS))
@@ -161,11 +165,12 @@ ci:
 
 # the whole build to GDS, the sign-off command and the project's own checks
 SIGNOFF_CORES ?= 6
+SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) gds views final-timing clock-report
 	status=0; \
 	$(MAKE) own-checks || status=1; \
-	signoff run signoff/clary_fdu.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/clary_fdu.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 clean:

@@ -60,11 +60,28 @@ proc tree_leaves {net} {
   return [lsort -unique $leaves]
 }
 
-# Each macro gets a buffer of its own beside its clock pins, fed from the
+# Each macro gets a buffer of its own near its clock pins, fed from the
 # net above its nearest register leaf. It is then clocked within about 40 ps
 # of the registers, so hold into it stays small, and the leaves keep their
 # load. Fed from higher up, the macros came earlier but the registers
 # under that net later, and setup lost more than it gained.
+#
+# A macro clock buffer draws about 40 uA, more than any other cell. At the
+# cut end of a row beside its memory, away from the VDD stacks, one had
+# 13.6 mV of drop. Each now stands under the nearest VDD strap clear of
+# its memory, whose stack feeds its rail directly.
+set dbu [$block getDbUnitsPerMicron]
+set vdd_straps {}
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach wire [$swire getWires] {
+    if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} continue
+    lappend vdd_straps [expr {([$wire xMin] + [$wire xMax]) / 2}]
+  }
+}
+set vdd_straps [lsort -integer -unique $vdd_straps]
+if {![llength $vdd_straps]} { error "cts: no VDD strap on M9" }
+set strap_clearance [expr {round(2.0 * $dbu)}]
+
 set count 0
 dict for {inst pins} $macro_pins {
   lassign [lindex $pins 0] first net
@@ -85,22 +102,32 @@ dict for {inst pins} $macro_pins {
   }
   lassign $chosen buffer input
   set feed [$input getNet]
+  set macro_box [$inst getBBox]
+  set strap_x ""
+  foreach x $vdd_straps {
+    if {$x > [$macro_box xMin] - $strap_clearance && $x < [$macro_box xMax] + $strap_clearance} continue
+    if {$strap_x eq "" || abs($x - $px) < abs($strap_x - $px)} { set strap_x $x }
+  }
   set names {}
   foreach pin $pins {
     set iterm [lindex $pin 0]
     $iterm connect $feed
     lappend names [$inst getName]/[[$iterm getMTerm] getName]
   }
-  set dbu [$block getDbUnitsPerMicron]
   insert_buffer -buffer_cell $macro_clock_buffer -load_pins $names \
-    -location [list [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]] \
+    -location [list [expr {double($strap_x) / $dbu}] [expr {double($py) / $dbu}]] \
     -buffer_name clk_macro_$count -net_name clk_macro_net_$count
-  puts "cts: [$inst getName] near [$buffer getName], from [$feed getName]"
+  puts "cts: [$inst getName] near [$buffer getName], from [$feed getName], buffer at x [expr {double($strap_x) / $dbu}]"
   incr count
 }
 
 detailed_placement
 set_dont_touch [get_cells clk_macro_*]
+
+# later repair and legalisation would move them off their straps
+foreach inst [$block getInsts] {
+  if {[string match clk_macro_* [$inst getName]]} { $inst setPlacementStatus FIRM }
+}
 
 # port budgets move to the mean arrival of the built tree
 set ::clock_tree_built 1
@@ -109,11 +136,11 @@ read_constraints $sdc
 estimate_parasitics -placement
 report_stage 5_cts_tree
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 
 # delay cells on long wires can break the slew limit at the slow corner
 repair_design -slew_margin $slew_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 
 # ports that still meet logic after repair get a buffer of their own
 set port_count 0

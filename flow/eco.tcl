@@ -60,11 +60,11 @@ set pins_before [net_pins]
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 
 # delay cells on long wires can break the slew limit at the slow corner
 repair_design -slew_margin $slew_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 repair_design -slew_margin $slew_margin
 
 # Hold repair can leave a few ends in every round. Each gets a delay cell

@@ -43,11 +43,11 @@ report_stage 6_groute_first
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 
 # delay cells on long wires can break the slew limit at the slow corner
 repair_design -slew_margin $slew_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 detailed_placement
 check_placement -verbose
 route_or_fail 6_groute -end_incremental

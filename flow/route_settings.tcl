@@ -23,6 +23,10 @@ set slew_margin 10
 set eco_hold_cell HB1xp67_ASAP7_75t_L
 set eco_hold_setup_room 50
 
+# further hold repair options, from the tool include
+set hold_options {}
+if {[info exists ::env(HOLD_ARGS)]} { set hold_options $::env(HOLD_ARGS) }
+
 # global route, capacity withheld by layer; M1 serves pin access alone
 set route_signal_layers M2-M7
 set route_adjustments {M2 0.35 M3 0.25 M4 0.2 M5 0.2 M6 0.2 M7 0.3}
