@@ -5,10 +5,11 @@ One row for each run that decided something. Timing is at SS with 5%
 derate and 30 ps uncertainty for setup, and hold is the worse of SS and FF.
 Placed figures use ideal clocks. Each run has a record of its own.
 
-The RTL is frozen at commit 8bf7544, whose last change (the reset of
+The RTL was frozen at commit 8bf7544, whose last change (the reset of
 lvl_last and lvl_cand) the four-state reset check called for. Every later
 RTL change must cite the report, review finding or failing test that calls
-for it.
+for it. The changes of commits c62e877 and 2f28905 answer review findings
+R15, R16, R17 and R19, each with the bench run that failed before them.
 
 === ============================ ============ ========= ========= ======== =========== ====== ========= ===================================
 Run Design                       Stage        WNS (ps)  TNS (ps)  Hold     Overflow    DRC    Area      Outcome
@@ -31,4 +32,8 @@ R07 grid with M9 at 10 um,       sign-off     n/a       n/a       n/a      0    
     memory M5 and M8 bars        ir, drc                                                                (r07_power_grid)
 R08 layout of R07                sign-off     +19.9     0         +5.7     0           0      57.5%     SIGNOFF PASS
                                                                                                         (r08_signoff_pass)
+R09 RTL of review cases R15 to   sign-off     +17.4     0         +8.5     0           0      58.7%     VDD drop 2.15% fails
+    R19, flow of R08                                                                                    (r09_review_cases)
+R10 R09 with clock buffers under sign-off     +16.9     0         +4.3     0           0      57.1%     SIGNOFF PASS, clean
+    VDD straps, no hold padding                                                                         checkout (r10_signoff_clean_checkout)
 === ============================ ============ ========= ========= ======== =========== ====== ========= ===================================
