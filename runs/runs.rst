@@ -36,6 +36,6 @@ R09 RTL of review cases R15 to   sign-off     +17.4     0         +8.5     0    
     R19, flow of R08                                                                                    (r09_review_cases)
 R10 R09 with clock buffers under sign-off     +16.9     0         +4.3     0           0      57.1%     SIGNOFF PASS, clean
     VDD straps, no hold padding                                                                         checkout (r10_signoff_clean_checkout)
-R11 R10 again, clean checkout   sign-off     +16.9     0         +4.3     0           0      57.1%     SIGNOFF PASS, record
+R11 R10 again, clean checkout    sign-off     +16.9     0         +4.3     0           0      57.1%     SIGNOFF PASS, record
                                                                                                         check equal (r11_signoff_repeat)
 === ============================ ============ ========= ========= ======== =========== ====== ========= ===================================
