@@ -91,14 +91,24 @@ $(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/4_place.sha256 $(FLOW_DIR)/4_1_global.odb
 
 place: $(FLOW_DIR)/4_place.odb
 
-# layout picture
+# layout pictures: the whole layout as drawn by OpenROAD, and the cells coloured by unit
+PICTURE_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_64x64.lef fakeram7_128x64.lef)
+
 $(FLOW_DIR)/picture.sha256: $(FLOW_DIR)/4_place.odb FORCE
 	$(call stamp,$(FLOW_DIR)/4_place.odb flow/picture.tcl flow/settings.tcl,openroad)
 
 $(FLOW_DIR)/reports/4_place.png: $(FLOW_DIR)/picture.sha256 $(FLOW_DIR)/4_place.odb
 	$(call run,picture,env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl)
 
-picture: $(FLOW_DIR)/reports/4_place.png
+$(FLOW_DIR)/unit_picture.sha256: $(FLOW_DIR)/4_place.odb FORCE
+	$(call stamp,$(FLOW_DIR)/4_place.def scripts/unit_picture.py $(PICTURE_LEFS),$(KLAYOUT_PYTHON))
+
+$(FLOW_DIR)/reports/4_place_units.png: $(FLOW_DIR)/unit_picture.sha256 $(FLOW_DIR)/4_place.odb
+	$(call run,unit_picture,$(KLAYOUT_PYTHON) scripts/unit_picture.py --def $(FLOW_DIR)/4_place.def \
+	  $(addprefix --lef ,$(PICTURE_LEFS)) --report $(FLOW_DIR)/reports/4_place_units.rpt --out $@)
+
+picture: $(FLOW_DIR)/reports/4_place.png $(FLOW_DIR)/reports/4_place_units.png
 
 $(FLOW_DIR)/final_picture.sha256: $(FLOW_DIR)/final.odb FORCE
 	$(call stamp,$(FLOW_DIR)/final.def flow/picture.tcl flow/settings.tcl,openroad)
@@ -106,11 +116,19 @@ $(FLOW_DIR)/final_picture.sha256: $(FLOW_DIR)/final.odb FORCE
 $(FLOW_DIR)/reports/final.png: $(FLOW_DIR)/final_picture.sha256 $(FLOW_DIR)/final.odb
 	$(call run,final_picture,env QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl)
 
-final-picture: $(FLOW_DIR)/reports/final.png
+$(FLOW_DIR)/final_unit_picture.sha256: $(FLOW_DIR)/final.odb FORCE
+	$(call stamp,$(FLOW_DIR)/final.def scripts/unit_picture.py $(PICTURE_LEFS),$(KLAYOUT_PYTHON))
 
-# the README's picture, committed
-readme-picture: $(FLOW_DIR)/reports/final.png
-	magick $< -resize 800x -colors 256 PNG8:doc/layout.png
+$(FLOW_DIR)/reports/final_units.png: $(FLOW_DIR)/final_unit_picture.sha256 $(FLOW_DIR)/final.odb
+	$(call run,final_unit_picture,$(KLAYOUT_PYTHON) scripts/unit_picture.py --def $(FLOW_DIR)/final.def \
+	  $(addprefix --lef ,$(PICTURE_LEFS)) --report $(FLOW_DIR)/reports/final_units.rpt --out $@)
+
+final-picture: $(FLOW_DIR)/reports/final.png $(FLOW_DIR)/reports/final_units.png
+
+# the README's pictures, committed
+readme-picture: $(FLOW_DIR)/reports/final_units.png $(FLOW_DIR)/reports/final.png
+	magick $(FLOW_DIR)/reports/final_units.png -colors 256 PNG8:doc/layout.png
+	magick $(FLOW_DIR)/reports/final.png -resize 800x -colors 256 PNG8:doc/layout_routed.png
 
 # equivalence of the placed netlist with the RTL
 $(LEC_DIR)/inputs.sha256: $(FLOW_DIR)/4_place.odb FORCE
