@@ -4,7 +4,7 @@ ROUTE_CORNERS := SS FF
 ROUTE_MODES := func shift
 ROUTE_COMMON := $(COMMON) flow/route_settings.tcl flow/route.mk tools/route_tools.mk
 
-.PHONY: cts groute route eco final gds views final-timing clock-report
+.PHONY: cts groute route eco final gds views final-timing clock-report path-report
 
 # clock trees, then repair at both corners
 $(FLOW_DIR)/5_cts.sha256: $(FLOW_DIR)/4_place.odb FORCE
@@ -101,3 +101,17 @@ $(FLOW_DIR)/reports/clock_$(CLOCK_STAGE)_%.rpt: $(FLOW_DIR)/$(CLOCK_STAGE).odb s
 
 clock-report: $(foreach corner,$(ROUTE_CORNERS),$(FLOW_DIR)/reports/clock_$(CLOCK_STAGE)_$(corner).rpt)
 	@cat $^
+
+# worst paths of each mode at its binding corner, and the hold buffers by path class
+PATH_REPORTS := $(foreach mode,$(ROUTE_MODES),$(FLOW_DIR)/reports/worst_$(mode)_SS_max.rpt $(FLOW_DIR)/reports/worst_$(mode)_FF_min.rpt)
+
+$(FLOW_DIR)/reports/worst_%.rpt: $(FLOW_DIR)/final.odb scripts/worst_paths.tcl constraints/func.sdc constraints/shift.sdc
+	$(call run,worst_$*,env PATHS_MODE=$(word 1,$(subst _, ,$*)) PATHS_CORNER=$(word 2,$(subst _, ,$*)) \
+	  PATHS_SIDE=$(word 3,$(subst _, ,$*)) $(PNR) scripts/worst_paths.tcl)
+
+$(FLOW_DIR)/reports/hold_buffers_final.rpt: $(FLOW_DIR)/final.odb scripts/hold_classes.tcl constraints/func.sdc
+	$(call run,hold_classes,$(PNR) scripts/hold_classes.tcl)
+
+path-report: $(PATH_REPORTS) $(FLOW_DIR)/reports/hold_buffers_final.rpt
+	python3 scripts/worst_paths.py $(PATH_REPORTS) | tee $(FLOW_DIR)/reports/worst_paths.txt
+	@cat $(FLOW_DIR)/reports/hold_buffers_final.rpt

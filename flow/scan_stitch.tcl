@@ -37,8 +37,37 @@ proc snake {flops band} {
   }
   lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }
 }
+# A link between flops of two clock nets crosses two subtrees, whose skew
+# needs a hold buffer on about one link in five. A chain therefore walks the
+# flops of one clock net (the clock root or one gate's output) before the next.
 set band [expr {round(5.0 * $dbu)}]
-set ordered [snake $core_flops $band]
+set groups [dict create]
+foreach inst $core_flops {
+  dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+}
+set centres {}
+dict for {net flops} $groups {
+  set x 0
+  set y 0
+  foreach inst $flops {
+    lassign [centre $inst] fx fy
+    incr x $fx
+    incr y $fy
+  }
+  lappend centres [list [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}] $net]
+}
+set group_band [expr {round(20.0 * $dbu)}]
+set keyed {}
+foreach centre $centres {
+  lassign $centre x y net
+  set row [expr {$y / $group_band}]
+  lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $net]
+}
+set ordered {}
+foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+  lappend ordered {*}[snake [dict get $groups [lindex $item 2]] $band]
+}
+puts "scan stitch: [dict size $groups] clock nets among [llength $core_flops] core scan flops"
 set core_chains [expr {$scan_chains - 1}]
 set length [expr {int(ceil([llength $ordered] / double($core_chains)))}]
 set chains {}
