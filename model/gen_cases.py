@@ -509,6 +509,57 @@ def make_uncoded(rng, lanes, blocks, ties):
     return case
 
 
+def mixed(first, second, words):
+    """The snapshot that a read sees when its first `words` words come from first and
+    the rest from second."""
+    return first[:8 * words] + second[8 * words:]
+
+
+def far_snapshots(rng):
+    """Two snapshots whose 35 contexts differ in state range and most probable symbol."""
+    old = random_snapshot(rng)
+    new = random_snapshot(rng)
+    for byte in range(35):
+        mps = rng.randrange(2)
+        old[byte] = rng.randrange(0, 17) | (mps << 6) | (rng.randrange(2) << 7)
+        new[byte] = rng.randrange(44, 63) | ((1 - mps) << 6) | (rng.randrange(2) << 7)
+    return old, new
+
+
+def mix_sensitive(rng, lanes, params, snapshot, other):
+    """Residuals and motion-vector rates of a block whose winner or levels change when
+    any of the five words that the rate unit reads, from some word on, comes from other."""
+    while True:
+        residuals = [laplace_residual(rng, rng.choice([8, 16, 32, 64])) for _ in range(lanes)]
+        mvbits = [rng.randrange(256) for _ in range(lanes)]
+        own = fdu_model.run_block(residuals, mvbits, snapshot, params)[:2]
+        if all(fdu_model.run_block(residuals, mvbits, mixed(snapshot, other, words), params)[:2] != own
+               for words in range(5)):
+            return residuals, mvbits
+
+
+def make_rewrite(rng, lanes, trials):
+    """Trials of three blocks, two for each slot s: B reads s, whose snapshot is rewritten
+    while B reads it or just after, C takes the new snapshot of s, and D takes slot s + 3,
+    whose snapshot follows the rewrite at once. B shows any mix of its snapshot with the
+    new one, and C any mix of the new snapshot with the old one."""
+    sets = [hevc_params(rng.randrange(22, 34), rng.randrange(200, 800), rng.randrange(0, 40))
+            for _ in range(8)]
+    case = Case(lanes, sets)
+    for trial in range(trials):
+        slot = trial // 2 % 8
+        other_slot = (slot + 3) % 8
+        old, new = far_snapshots(rng)
+        residuals, mvbits = mix_sensitive(rng, lanes, sets[slot], old, new)
+        case.add(slot, old, residuals, mvbits)
+        residuals, mvbits = mix_sensitive(rng, lanes, sets[slot], new, old)
+        case.add(slot, new, residuals, mvbits)
+        residuals = [laplace_residual(rng, rng.choice([8, 16, 32])) for _ in range(lanes)]
+        mvbits = [rng.randrange(256) for _ in range(lanes)]
+        case.add(other_slot, random_snapshot(rng), residuals, mvbits)
+    return case
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lanes", type=int, default=3)
@@ -524,6 +575,7 @@ def main():
         "dense": make_dense(random.Random(6), args.lanes, 48),
         "reload": make_reload(random.Random(7), args.lanes, 72),
         "uncoded": make_uncoded(random.Random(8), args.lanes, 15, 6),
+        "rewrite": make_rewrite(random.Random(9), args.lanes, 16),
     }
     for name, case in cases.items():
         case.write(os.path.join(args.out, name + ".memh"))

@@ -18,10 +18,25 @@ module clary_fdu_tb;
   localparam real RING_PERIOD_NS = 10.0;
   localparam int SETTLE_RING_CYCLES = 9;
   localparam int SWITCH_LEAD_BLOCKS = 4;
-  localparam int CORE_RESET_EVENTS = 6;
+  localparam int CORE_RESET_EVENTS = 7;
   localparam int TRIALS = 20;
   localparam int TRIAL_BLOCKS = 2;
   localparam int BURST_BLOCKS = 192;
+  localparam int OFFSET_PASSES = 3;
+  localparam int PASS_RESET_CYCLES = 4;
+  localparam int PASS_SETTLE_CYCLES = 200;
+  localparam int PASS_TAIL_CYCLES = 100;
+  localparam int MAX_TRACE = 8192;
+  localparam int TRACE_BITS = 584;
+  localparam int unsigned PASS_NOISE_SEED = 32'h51a7c0de;
+  localparam int REWRITE_QUIET_CYCLES = 40;
+  localparam int REWRITE_TRIALS = 16;
+  localparam int REWRITE_DELAYS [REWRITE_TRIALS] =
+    '{52, 100, 56, 100, 62, 100, 68, 100, 74, 100, 52, 100, 53, 100, 54, 100};
+  localparam int REWRITE_PAUSES [REWRITE_TRIALS] = '{0, 20, 0, 30, 0, 90, 0, 60, 0, 90, 90, 40, 0, 20, 90, 90};
+  localparam int REWRITE_GAPS [REWRITE_TRIALS] = '{0, 20, 0, 30, 0, 0, 0, 60, 0, 0, 0, 40, 0, 20, 0, 0};
+  localparam int STRAY_RESIDUAL_BEATS = 5;
+  localparam int STRAY_SNAPSHOT_BEATS = 6;
 
   localparam int STATE_WAITING = 0;
   localparam int STATE_SENDING = 1;
@@ -35,6 +50,13 @@ module clary_fdu_tb;
   localparam int TRIAL_ARMED = 3;
   localparam int TRIAL_RELEASED = 4;
   localparam int TRIAL_NO_SETS = 5;
+
+  localparam int PASS_WAIT_SETS = 0;
+  localparam int PASS_IN_RESET = 1;
+  localparam int PASS_SETTLE = 2;
+  localparam int PASS_RUN = 3;
+  localparam int PASS_TAIL = 4;
+  localparam int PASS_DONE = 5;
 
   // ports
   logic         clk = 1'b0;
@@ -124,6 +146,7 @@ module clary_fdu_tb;
   bit    waiting_receiver = 1'b0;
   bit    switch_holds = 1'b0;
   bit    nudge_first_switch = 1'b0;
+  bit    rewrite_trials = 1'b0;
   int unsigned ready_seed = 32'h1f2e3d4c;
   int unsigned gap_seed = 32'h5a6b7c8d;
   int unsigned noise_seed = 32'h0badcafe;
@@ -150,8 +173,8 @@ module clary_fdu_tb;
   bit finishing = 1'b0;
   int edge_index = 0;
   int last_progress = 0;
+  int last_output = 0;
   int drain_count = 0;
-  logic [63:0] offsets_hit = '0;
   bit ring_shifting = 1'b0;
 
   int block_state [0:MAX_STREAM-1];
@@ -245,6 +268,35 @@ module clary_fdu_tb;
   bit trial_ready_seen = 1'b0;
   int trial_copies = 0;
   int trial_next [0:1];
+
+  // stall offset passes
+  int offset_pass = 0;
+  int pass_state = PASS_WAIT_SETS;
+  int pass_count = 0;
+  int pass_release = 0;
+  int pass_anchor = 0;
+  int pass_first = 0;
+  int pass_blocks = 0;
+  int pass_beats = 0;
+  int pass_holds = 0;
+  bit pass_level_seen = 1'b0;
+  int send_limit = MAX_STREAM;
+  int reference_length = 0;
+  logic [TRACE_BITS-1:0] reference_trace [0:MAX_TRACE-1];
+  int reference_beat_edge [0:16*MAX_RECORDS-1];
+  int reference_last_edge [0:MAX_RECORDS-1];
+  logic [63:0] quiet_offsets = '0;
+  logic [63:0] waiting_offsets = '0;
+
+  // snapshot rewrites under a read
+  int rewrite_first_edge [0:MAX_STREAM-1];
+  int rewrites_done = 0;
+
+  // beats of an abandoned transfer after a core reset
+  int res_stray_left = 0;
+  bit res_stray = 1'b0;
+  int ctx_stray_left = 0;
+  bit ctx_stray = 1'b0;
 
   // failure
   task automatic fail(input string reason);
@@ -386,9 +438,17 @@ module clary_fdu_tb;
         file_names[1] = "reload";
         file_count = 2;
       end
-      "stall_offsets": offset_ready = 1'b1;
+      "stall_offsets": begin
+        offset_ready = 1'b1;
+        passes = OFFSET_PASSES;
+      end
       "gaps": gaps = 1'b1;
-      "reuse": file_names[0] = "reuse";
+      "reuse": begin
+        file_names[0] = "reuse";
+        file_names[1] = "rewrite";
+        file_count = 2;
+        rewrite_trials = 1'b1;
+      end
       "corner_cases": begin
         file_names[0] = "ties";
         file_names[1] = "extremes";
@@ -423,6 +483,10 @@ module clary_fdu_tb;
       table_bits[t] = '0;
     end
     for (int f = 0; f < file_count; f++) load_file(f, next_word);
+    if (offset_ready) begin
+      pass_blocks = file_blocks[0];
+      send_limit = 0;
+    end
 
     // the ring reset trials draw their blocks from the second file as they go
     if (ring_resets) begin
@@ -451,6 +515,7 @@ module clary_fdu_tb;
       first_level_edge[s] = -1;
       last_level_edge[s] = -1;
       sent_edge[s] = -1;
+      rewrite_first_edge[s] = -1;
     end
     for (int e = 0; e < MAX_EDGES; e++) held[e] = 1'b0;
 
@@ -537,6 +602,41 @@ module clary_fdu_tb;
 
     if (trial_state == TRIAL_RELEASED && res_ready) trial_ready_seen = 1'b1;
     if (trial_state == TRIAL_NO_SETS && res_ready) fail("res_ready rose without a new ring_update");
+
+    if (offset_ready && (pass_state == PASS_RUN || pass_state == PASS_TAIL)) trace_pass();
+  endtask
+
+  function automatic string port_text(input logic [TRACE_BITS-1:0] sample);
+    return $sformatf("res_ready %b ctx_ready %b lvl_valid %b cand %0d last %b data %h ring_out %b", sample[583],
+                     sample[582], sample[581], sample[580:579], sample[578], sample[63:0], sample[577]);
+  endfunction
+
+  // every port but scan_out, which the chains drive once they are stitched. The pass-through
+  // counts from the second edge, and lvl_data from the first beat of the pass, before which
+  // it shows the last word of the pass before
+  task automatic trace_pass();
+    int r = edge_index - pass_anchor;
+    logic [TRACE_BITS-1:0] sample;
+    logic [TRACE_BITS-1:0] mask = '1;
+    logic [TRACE_BITS-1:0] expected;
+    string note = "";
+
+    sample = {res_ready, ctx_ready, lvl_valid, lvl_cand, lvl_last, ring_out, pt_out_valid, pt_out_data, lvl_data};
+    if (lvl_valid) pass_level_seen = 1'b1;
+    if (r >= MAX_TRACE) fail("stall offset pass longer than the bench's trace");
+    if (offset_pass == 0) begin
+      reference_trace[r] = sample;
+    end else if (offset_pass == 1) begin
+      if (r > reference_length) fail("quiet stalls made the pass longer than the reference");
+      expected = reference_trace[r];
+      if (!pass_level_seen) mask[63:0] = '0;
+      if (r < 2) mask[576:64] = '0;
+      if ((sample & mask) !== (expected & mask)) begin
+        if ((sample[576:64] & mask[576:64]) !== (expected[576:64] & mask[576:64])) note = ", pass-through differs";
+        fail($sformatf("quiet stalls changed the ports %0d cycles into the pass: %s, expected %s%s", r,
+                       port_text(sample), port_text(expected), note));
+      end
+    end
   endtask
 
   // rst_n for the coming edge
@@ -562,6 +662,8 @@ module clary_fdu_tb;
       end
     end
 
+    if (offset_ready) plan_pass(reset);
+
     if (trial_state == TRIAL_IN_RESET) reset = 1'b1;
     if (trial_state == TRIAL_ARMED) begin
       if ($realtime + period_ns / 2.0 < trial_release_ns - 0.0005) reset = 1'b1;
@@ -577,6 +679,69 @@ module clary_fdu_tb;
     if (!reset) senders_reset = 1'b0;
   endtask
 
+  // each stall offset pass starts from a core reset, with the senders held until a fixed edge
+  // after it and the noise restarted, so that every pass offers the same traffic to the same
+  // design state
+  task automatic plan_pass(inout bit reset);
+    int n = edge_index;
+    case (pass_state)
+      PASS_WAIT_SETS: begin
+        if (res_ready) begin
+          pass_state = PASS_IN_RESET;
+          pass_count = 0;
+        end
+      end
+      PASS_IN_RESET: begin
+        if (pass_count < PASS_RESET_CYCLES) begin
+          reset = 1'b1;
+          pass_count++;
+        end else begin
+          pass_state = PASS_SETTLE;
+          pass_release = n;
+        end
+      end
+      PASS_SETTLE: begin
+        if (n >= pass_release + PASS_SETTLE_CYCLES) begin
+          if (!res_ready || !ctx_ready) fail("links not ready when a stall offset pass starts");
+          pass_state = PASS_RUN;
+          pass_anchor = n;
+          pass_first = offset_pass * pass_blocks;
+          send_limit = pass_first + pass_blocks;
+          pass_beats = 0;
+          pass_holds = 0;
+          pass_level_seen = 1'b0;
+          noise_seed = PASS_NOISE_SEED;
+        end
+      end
+      PASS_RUN: begin
+        if (out_block == send_limit) begin
+          pass_state = PASS_TAIL;
+          pass_count = 0;
+        end
+      end
+      PASS_TAIL: begin
+        pass_count++;
+        if (pass_count == PASS_TAIL_CYCLES) end_pass();
+      end
+      default: ;
+    endcase
+  endtask
+
+  task automatic end_pass();
+    int r = edge_index - pass_anchor;
+    if (offset_pass == 1 && r != reference_length)
+      fail($sformatf("pass with quiet stalls took %0d cycles, the reference %0d", r, reference_length));
+    if (offset_pass == 2 && r != reference_length + pass_holds)
+      fail($sformatf("pass with %0d held cycles took %0d cycles, the reference %0d", pass_holds, r,
+                     reference_length));
+    if (offset_pass == 0) reference_length = r;
+    $display("stall offset pass %0d: %0d blocks in %0d cycles, %0d of them held", offset_pass, pass_blocks, r,
+             pass_holds);
+    offset_pass++;
+    pass_state = offset_pass < OFFSET_PASSES ? PASS_IN_RESET : PASS_DONE;
+    pass_count = 0;
+  endtask
+
   function automatic int reset_cycles_of(input int event_index);
     case (event_index)
       1: return 3;
@@ -586,11 +751,12 @@ module clary_fdu_tb;
     endcase
   endfunction
 
-  // six resets of rst_n alone: the residual sender mid-block under a held lvl_ready, the
+  // seven resets of rst_n alone: the residual sender mid-block under a held lvl_ready, the
   // snapshot sender mid-snapshot, the residual sender between blocks, a first reset edge
   // that moves a block's last beat and then one that moves a snapshot's (each followed at
-  // once by the next transfer), and both senders reset with the design mid-transfer. The
-  // last three wait until the first block after the previous reset has been checked.
+  // once by the next transfer), and two with both senders mid-transfer, which are reset
+  // with the design and then a few beats after it. The last four wait until the first block
+  // after the previous reset has been checked.
   function automatic bit reset_triggered();
     int n = edge_index;
     bit checked = reset_next_block < stream_total && block_state[reset_next_block] == STATE_DONE;
@@ -599,7 +765,7 @@ module clary_fdu_tb;
       1: return n >= reset_release + 100;
       2: return blocks_checked >= 50;
       3: return checked && blocks_checked >= 70;
-      4, 5: return checked;
+      4, 5, 6: return checked;
       default: return 1'b0;
     endcase
   endfunction
@@ -613,6 +779,8 @@ module clary_fdu_tb;
       3: return res_pending && res_beat == last && res_ready;
       4: return ctx_pending && ctx_beat == 15 && ctx_ready;
       5: return res_beat != 0 && (ctx_beat != 0 || edge_index >= reset_trigger_edge + 300);
+      6: return res_beat != 0 && res_beat < last - STRAY_RESIDUAL_BEATS && ctx_beat != 0
+                && ctx_beat < 15 - STRAY_SNAPSHOT_BEATS;
       default: return 1'b0;
     endcase
   endfunction
@@ -664,11 +832,7 @@ module clary_fdu_tb;
         && ready_draw(10) == 0)
       ready = 1'b0;
 
-    if (offset_ready && out_block >= 1 && out_block < stream_total && last_level_edge[out_block - 1] >= 0
-        && n == last_level_edge[out_block - 1] + 1 + (out_block - 1) % 64) begin
-      ready = 1'b0;
-      offsets_hit[(out_block - 1) % 64] = 1'b1;
-    end
+    if (offset_ready && pass_state == PASS_RUN && offset_pass > 0) plan_offset(ready);
 
     if (hold_bursts) plan_burst(ready);
 
@@ -707,6 +871,26 @@ module clary_fdu_tb;
     end
 
     lvl_ready = ready;
+  endtask
+
+  // one cycle of low ready a block, at offset (b - 1) % 64 after the last beat of block b - 1.
+  // Pass 1 takes the offsets at which no beat waited in the reference pass, pass 2 the others
+  task automatic plan_offset(inout bit ready);
+    int n = edge_index;
+    int b = out_block - pass_first;
+    int k;
+    bit waits;
+
+    if (b < 1 || b >= pass_blocks || last_level_edge[out_block - 1] < 0) return;
+    k = (b - 1) % 64;
+    if (n != last_level_edge[out_block - 1] + 1 + k) return;
+    waits = reference_trace[reference_last_edge[b - 1] + 1 + k][581];
+    if (waits != (offset_pass == 2)) return;
+    if (waits && !lvl_valid) fail($sformatf("no level beat waited at offset %0d of block %0d", k, b));
+
+    ready = 1'b0;
+    if (waits) waiting_offsets[k] = 1'b1;
+    else quiet_offsets[k] = 1'b1;
   endtask
 
   // one lvl_ready burst a block: 1 to 3 cycles from each level beat, then from each offset
@@ -766,8 +950,32 @@ module clary_fdu_tb;
 
   function automatic bit block_can_start(input int stream);
     int slot = slot_of(stream);
+    int role = rewrite_role(stream);
+    if (role == 0 && (out_block != stream || edge_index < last_level_edge[stream - 1] + REWRITE_QUIET_CYCLES))
+      return 1'b0;
+    if (role == 1) return rewrite_first_edge[stream] >= 0 && rewrite_first_edge[stream] < edge_index;
     if (res_free_start) return 1'b1;
     return loaded_id[slot] == content_of(stream) && loaded_edge[slot] < edge_index;
+  endfunction
+
+  // rewrite trials come in threes: block B reads slot s, C takes a new snapshot of s, and D
+  // takes another slot, whose snapshot follows the new one at once. B starts on an empty
+  // datapath, so that its read falls on a known edge after its last residual beat. The even
+  // trials rewrite s while B reads it, the odd ones just after. C starts as soon as the first
+  // beat of its snapshot has moved, so that its read must wait for the rest. Some rewrites
+  // send a beat every few cycles, and some pause after the first beat and then stream while
+  // the read of C retries
+  function automatic int rewrite_role(input int stream);
+    if (!rewrite_trials || file_of(stream) != 1) return -1;
+    return (stream_record[stream] - file_first[1]) % 3;
+  endfunction
+
+  function automatic int rewrite_trial(input int stream);
+    return (stream_record[stream] - file_first[1]) / 3 % REWRITE_TRIALS;
+  endfunction
+
+  function automatic int rewrite_edge(input int stream);
+    return sent_edge[stream - 1] < 0 ? -1 : sent_edge[stream - 1] + REWRITE_DELAYS[rewrite_trial(stream)];
   endfunction
 
   // the last blocks before a switch also wait until the next table is in the ring, so
@@ -806,15 +1014,29 @@ module clary_fdu_tb;
     res_pending = 1'b1;
   endtask
 
+  // a beat of an abandoned block, sent after the core reset
+  task automatic present_stray_residual();
+    res_valid = 1'b1;
+    res_data = 88'({noise(), noise(), noise()});
+    res_mvbits = 8'(noise());
+    res_slot = 3'(noise());
+    res_first = 1'b0;
+    res_last = 1'b0;
+    res_stray = 1'b1;
+    res_pending = 1'b1;
+  endtask
+
   task automatic drive_residual();
     if (res_pending) return;
     res_valid = 1'b0;
     if ((senders_reset && reset_planned) || (res_wait_ready && !res_ready)) begin
+    end else if (res_stray_left > 0) begin
+      present_stray_residual();
     end else if (res_gap > 0) begin
       res_gap--;
     end else if (res_beat > 0) begin
       present_residual(res_block, res_beat);
-    end else if (res_block < stream_total && !res_pause && block_can_start(res_block)
+    end else if (res_block < stream_total && res_block < send_limit && !res_pause && block_can_start(res_block)
                  && table_ready(res_block)) begin
       present_residual(res_block, 0);
     end
@@ -824,6 +1046,16 @@ module clary_fdu_tb;
       res_first = 1'(noise());
       res_last = 1'(noise());
     end
+  endtask
+
+  task automatic present_stray_snapshot();
+    ctx_valid = 1'b1;
+    ctx_data = {noise(), noise()};
+    ctx_slot = 3'(noise());
+    ctx_first = 1'b0;
+    ctx_last = 1'b0;
+    ctx_stray = 1'b1;
+    ctx_pending = 1'b1;
   endtask
 
   task automatic present_snapshot(input int beat);
@@ -871,14 +1103,23 @@ module clary_fdu_tb;
     if (ctx_pending) return;
     ctx_valid = 1'b0;
     if ((senders_reset && reset_planned) || (ctx_wait_ready && !ctx_ready)) begin
+    end else if (ctx_stray_left > 0) begin
+      present_stray_snapshot();
     end else if (ctx_gap > 0) begin
       ctx_gap--;
     end else if (ctx_job >= 0) begin
       present_snapshot(ctx_beat);
     end else begin
-      while (snap_next < stream_total && ctx_job < 0) begin
+      while (snap_next < stream_total && snap_next < send_limit && ctx_job < 0) begin
         if (loaded_id[slot_of(snap_next)] == content_of(snap_next)) snap_next++;
-        else if (rewrite_allowed(snap_next)) begin
+        else if (rewrite_role(snap_next) == 1) begin
+          if (rewrite_edge(snap_next) < 0 || edge_index < rewrite_edge(snap_next)) break;
+          ctx_job = snap_next;
+          ctx_slot_of_job = slot_of(snap_next);
+          ctx_junk = 1'b0;
+          ctx_beat = 0;
+          present_snapshot(0);
+        end else if (rewrite_allowed(snap_next)) begin
           ctx_job = snap_next;
           ctx_slot_of_job = slot_of(snap_next);
           ctx_junk = 1'b0;
@@ -923,10 +1164,14 @@ module clary_fdu_tb;
     lvl_stalled_beat = {lvl_valid, lvl_cand, lvl_last, lvl_data};
     held[n] = lvl_valid && !lvl_ready && rst_n;
     if (held[n] && ctx_moves) writes_under_hold++;
+    if (held[n] && offset_ready && pass_state == PASS_RUN) pass_holds++;
 
     if (res_moves) residual_moved();
     if (ctx_moves) snapshot_moved();
     if (lvl_moves || res_moves || ctx_moves || ring_shifting) last_progress = n;
+    if (lvl_moves || out_block >= res_block) last_output = n;
+    if (n - last_output > PROGRESS_LIMIT)
+      fail($sformatf("no level beat for %0d cycles with block %0d sent", PROGRESS_LIMIT, out_block));
     if (n - last_progress > PROGRESS_LIMIT)
       fail($sformatf("no beat moved for %0d cycles (next block %0d, next level block %0d)",
                      PROGRESS_LIMIT, res_block, out_block));
@@ -957,6 +1202,7 @@ module clary_fdu_tb;
                      stream_record[out_block] - file_first[file_of(out_block)], out_beat, lvl_data,
                      lvl_cand, lvl_last, expected, header[37:36], out_beat == 15));
 
+    if (offset_ready && pass_state == PASS_RUN) pass_beat();
     if (out_beat == 0) first_level_edge[out_block] = edge_index;
     out_beat++;
     if (out_beat == 16) begin
@@ -968,10 +1214,28 @@ module clary_fdu_tb;
     end
   endtask
 
+  // a held cycle costs the level stream exactly one cycle, and nothing else does
+  task automatic pass_beat();
+    int r = edge_index - pass_anchor;
+    if (offset_pass == 0) begin
+      reference_beat_edge[pass_beats] = r;
+      if (out_beat == 15) reference_last_edge[out_block - pass_first] = r;
+    end else if (r != reference_beat_edge[pass_beats] + pass_holds) begin
+      fail($sformatf("level beat %0d of pass %0d moved %0d cycles into it, the reference's %0d and %0d held",
+                     pass_beats, offset_pass, r, reference_beat_edge[pass_beats], pass_holds));
+    end
+    pass_beats++;
+  endtask
+
   task automatic residual_moved();
     int n = edge_index;
 
     res_pending = 1'b0;
+    if (res_stray) begin
+      res_stray = 1'b0;
+      res_stray_left--;
+      return;
+    end
     if (res_beat == 0) begin
       res_free_start = 1'b0;
       if (!res_discard) block_state[res_block] = STATE_SENDING;
@@ -996,7 +1260,19 @@ module clary_fdu_tb;
     int slot = ctx_slot_of_job;
 
     ctx_pending = 1'b0;
+    if (ctx_stray) begin
+      ctx_stray = 1'b0;
+      ctx_stray_left--;
+      return;
+    end
     if (ctx_beat == 0) loaded_id[slot] = -1;
+    if (ctx_beat == 0 && !ctx_junk && rewrite_role(ctx_job) == 1) begin
+      if (n != rewrite_edge(ctx_job))
+        fail($sformatf("rewrite of slot %0d moved its first beat on edge %0d, not %0d", slot, n,
+                       rewrite_edge(ctx_job)));
+      rewrite_first_edge[ctx_job] = n;
+      rewrites_done++;
+    end
     if (ctx_beat == 15) begin
       if (ctx_junk) junk_snapshots++;
       else if (!ctx_discard) begin
@@ -1012,6 +1288,8 @@ module clary_fdu_tb;
     end else begin
       ctx_beat++;
       if (gaps && gap_draw(4) == 0) ctx_gap = 1 + gap_draw(4);
+      if (!ctx_junk && rewrite_role(ctx_job) == 1)
+        ctx_gap = ctx_beat == 1 ? REWRITE_PAUSES[rewrite_trial(ctx_job)] : REWRITE_GAPS[rewrite_trial(ctx_job)];
     end
   endtask
 
@@ -1019,7 +1297,7 @@ module clary_fdu_tb;
   // that is not reset finishes its transfer for the design to discard
   task automatic apply_core_reset();
     int next_block;
-    bit abandon = core_resets && reset_event == 5 && reset_phase == 2;
+    bit abandon = core_resets && (reset_event == 5 || reset_event == 6) && reset_phase == 2;
 
     for (int s = out_block; s <= res_block && s < stream_total; s++) begin
       if (block_state[s] == STATE_SENDING || block_state[s] == STATE_SENT) begin
@@ -1029,6 +1307,10 @@ module clary_fdu_tb;
     end
 
     next_block = res_beat > 0 ? res_block + 1 : res_block;
+    if (abandon && reset_event == 6) begin
+      res_stray_left = STRAY_RESIDUAL_BEATS;
+      ctx_stray_left = STRAY_SNAPSHOT_BEATS;
+    end
     if (abandon) begin
       if (res_beat > 0) res_block++;
       res_beat = 0;
@@ -1062,7 +1344,8 @@ module clary_fdu_tb;
     bit done;
 
     done = res_block == stream_total && !res_pending && out_block == stream_total && ring_program_done
-           && (!core_resets || reset_event == CORE_RESET_EVENTS) && trial_state == TRIAL_IDLE;
+           && (!core_resets || reset_event == CORE_RESET_EVENTS) && trial_state == TRIAL_IDLE
+           && (!offset_ready || pass_state == PASS_DONE);
     if (!done) return;
     drain_count++;
     if (drain_count < DRAIN_CYCLES) return;
@@ -1076,11 +1359,14 @@ module clary_fdu_tb;
     if (ring_resets && trials_done != TRIALS) fail($sformatf("%0d of %0d ring reset trials", trials_done, TRIALS));
     if (table_switches != expected_switches)
       fail($sformatf("%0d table switches, expected %0d", table_switches, expected_switches));
-    if (offset_ready && offsets_hit != '1)
-      fail($sformatf("stall offsets not all reached: %h", offsets_hit));
+    if (offset_ready && (quiet_offsets | waiting_offsets) != '1)
+      fail($sformatf("stall offsets not all reached: %h without a waiting beat, %h with one", quiet_offsets,
+                     waiting_offsets));
     if (hold_bursts && (bursts_started != stream_total || writes_under_hold < stream_total))
       fail($sformatf("%0d bursts of %0d blocks, %0d snapshot beats under a hold", bursts_started,
                      stream_total, writes_under_hold));
+    if (rewrite_trials && rewrites_done != file_blocks[1] / 3)
+      fail($sformatf("%0d of %0d snapshot rewrite trials", rewrites_done, file_blocks[1] / 3));
     if (waiting_receiver && (delays_drawn[0] == 0 || delays_drawn[1] == 0 || delays_drawn[2] == 0
                              || delays_drawn[3] == 0))
       fail("receiver delays not all drawn");
@@ -1089,6 +1375,10 @@ module clary_fdu_tb;
     if (test_name == "workload") report_block_cycles();
     if (test_name == "stall") report_stall();
     if (ring_resets) $display("%0d of %0d ring reset trials kept the sets", trial_copies, TRIALS);
+    if (rewrite_trials) $display("%0d snapshot rewrites timed against reads of the same slot", rewrites_done);
+    if (offset_ready)
+      $display("%0d offsets without a waiting beat left every port as in the reference, %0d with one cost a cycle",
+               $countones(quiet_offsets), $countones(waiting_offsets));
     if (hold_bursts)
       $display("%0d junk snapshots, %0d snapshot beats moved under a hold", junk_snapshots, writes_under_hold);
     $display("%0d blocks checked, %0d dropped, %0d core resets, %0d ring updates, %0d table switches",
