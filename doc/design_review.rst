@@ -11,6 +11,11 @@ the design as it then stood (RTL of commit cf15243) and again after the
 fix. R14 and R18 passed there, and the plan's text was made to say what
 the design already did. The other four failed and were fixed in the RTL.
 
+R20 to R22 are faults of the testbench, found while the mutants that
+survived the sign-off draws were answered with better tests. In each case
+the RTL was right and the bench did not show it. Each new check was seen
+to fail on a broken copy of the RTL or on the mutant it answers.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 8 35 30 22
@@ -189,3 +194,39 @@ the design already did. The other four failed and were fixed in the RTL.
        the lanes.
      - bench run ``corner_cases`` (vectors ``uncoded``: 15 blocks whose
        winner changes under the rule, and 6 ties)
+   * - R20
+     - medium
+     - After the hold change of R15 the run ``stall_offsets`` placed its
+       low-ready cycles only at the 16 offsets where a level beat waits,
+       so nothing showed that a low lvl_ready with no beat waiting leaves
+       the block untouched. A copy of the RTL that held on every low
+       lvl_ready passed it.
+     - The run makes three passes over the same traffic from a reset: one
+       without stalls as the reference, one with a stall at each of the 48
+       offsets where no beat waits, in which every port must match the
+       reference in every cycle, and one at the 16 offsets where a beat
+       waits, in which each beat must move one cycle later for each held
+       cycle.
+     - bench run ``stall_offsets`` (all 64 offsets)
+   * - R21
+     - medium
+     - No run wrote a snapshot slot while a block read it, so the lock
+       that makes the write wait was never exercised. Mutants with the
+       lock stuck off, or with a slot marked valid before its last beat,
+       passed every run.
+     - The run ``reuse`` loads the vectors ``rewrite``: 16 trials that
+       rewrite a slot inside the read of a block that uses it, or just
+       after, at several beat rates. The block must come out with the old
+       snapshot's levels and the next block with the new one's.
+     - bench run ``reuse`` (vectors ``rewrite``)
+   * - R22
+     - low
+     - Every reset of ``core_reset`` let the senders finish their
+       transfers, so no run sent the rest of an abandoned transfer after
+       rst_n. A mutant that counted those beats into the next snapshot
+       passed, and its block never left the rate unit.
+     - A seventh reset leaves both senders in mid-transfer, sends the
+       leftover beats with both flags low, and then starts again with a
+       first beat. A watchdog fails the run when no level beat moves for
+       20,000 cycles while a whole block is waiting.
+     - bench run ``core_reset`` (reset 7)
