@@ -198,3 +198,4 @@ FORCE:
 -include tools/route_tools.mk
 -include flow/route.mk
 -include flow/checks.mk
+-include flow/handoff.mk

@@ -8,20 +8,83 @@ list, beat formats and reset behaviour are in the interface document.
 Views
 -----
 
-===================== ===============================================
-View                  Use
-===================== ===============================================
-GDS                   merged layout with the kit's cells
-LEF                   abstract with pins, obstructions and M9 supply
-Liberty               timing view at SS and at FF, one file each
-netlist               scan-inserted, flat
-SDC                   func and shift, in ps and fF
-SPEF                  extracted parasitics of the routed block
-===================== ===============================================
+``make handoff`` collects the views of the final layout in
+``build/handoff/`` once ``make signoff`` has written it. It only reads the
+final database and the views beside it, and it stops with the name of any
+file that is missing instead of running the flow again.
+
+========================== ====================================================
+File                       Contents
+========================== ====================================================
+``clary_fdu.gds``          merged layout with the kit's cells, the memories as
+                           black boxes
+``clary_fdu.lef``          abstract of the block
+``clary_fdu_SS.lib``       timing view of the functional mode at SS
+``clary_fdu_FF.lib``       timing view of the functional mode at FF
+``clary_fdu.v``            flat scan-inserted netlist, without fill and tap
+                           cells
+``clary_fdu.spef``         parasitics of the routed block, for every corner
+``clary_fdu_func.sdc``     func constraints, every value resolved, in ps and fF
+``clary_fdu_shift.sdc``    shift constraints, written the same way
+``timing/``                setup and hold paths at SS and FF in each mode
+``scan_chains.csv``        ports, clock, length and inversion of each chain
+``MANIFEST.csv``           each file with its origin, corner, mode and SHA-256
+========================== ====================================================
+
+The abstract has the signal pins on M5 at the north and south edges and on
+M6 at the west and east edges, as the floorplan places them. M1 to M7 and
+the threshold implant layers are obstructed over the whole die. M8 is
+obstructed only where the block has M8 metal: the supply straps, the bars
+over the memories and the pads of the via stacks under the M9 straps. The
+pads of one rail row lie one M9 pitch apart and are joined into a single
+bar, which takes from the top only pieces of track shorter than that pitch.
+The M8 obstruction thus has 1,349 rectangles and covers 16% of the die, and
+399 of the 1,524 M8 tracks cross the block unobstructed. It is an
+obstruction rather than part of the supply pins, since the joined rows are
+not metal throughout and the top connects to the supply on M9. VDD and VSS
+are pins on the M9 straps, and M9 is left open so that the top can reach
+them. The hand-off check requires every M8 and M9 supply shape of the DEF,
+vias included, to lie inside the M8 obstruction or a supply pin, and the M8
+obstruction to cover at most a quarter of the die.
 
 The timing views are written one corner at a time, from constraints without
 the port driving cells, so that each view holds its own corner's
-clock-to-output and the clock port's driver is not counted twice.
+clock-to-output and the clock port's driver is not counted twice. Each
+states its corner's nominal conditions, 0.63 V and 100 C at SS and 0.77 V
+and 0 C at FF, as the kit's libraries do.
+
+The views have limits that a top must allow for. The Liberty views model
+the functional mode only, with scan_en low, and a top that times shift
+mode must use the netlist, the SPEF and the shift SDC. The memories' own
+timing and power views are typical only and carry a 10% derate here, so
+every figure that rests on them (paths into and out of the memories, the
+power and the static drop) is an estimate.
+
+The project's constraints place the port budgets at the mean clock arrival
+through a procedure of the sign-off setup. Each mode is therefore read on
+the final database with its parasitics at SS and FF together and written
+out again, and every port delay of the hand-off SDC names its clock and a
+reference pin, the register clock pin nearest the mean at both corners.
+The driving cells name the SS buffer library, which a session at FF must
+read as well. The comments of the exceptions are not carried over.
+
+The SPEF is the router's single extraction with the kit's rule file
+(``rcx_patterns.rules``), and it serves SS, TT and FF alike, because ASAP7
+has one set of rules. Sign-off extracts the layout again with another
+extractor, the same rules and its own via resistances, and finds less wire
+capacitance, so the slacks of the hand-off reports differ from its own by a
+few picoseconds. The reports list the three worst paths of each path group:
+clk, ring_clk, the crossings under set_max_delay (path delay), inputs and
+outputs.
+
+Every view is read once by the tool that takes it, and kept only if it
+loads. The LEF and the Liberty files are read in a fresh timing session and
+compared with the pins and die of the DEF, and the GDS is read in KLayout,
+where its top cell and bounding box must match the DEF. Each SDC is read
+alone with the hand-off netlist and SPEF, without a warning, and must give
+every port the same arrival and required times at SS and FF as the
+project's constraints. The logs are in ``build/handoff/checks/``, and
+``make handoff-bad`` shows each check failing on a broken copy of its view.
 
 Port conditions
 ---------------
@@ -47,8 +110,18 @@ In shift mode every port has 1 ns of the 5 ns period on each side.
 Clocks and resets
 -----------------
 
-clk and ring_clk are asynchronous to each other. Each reset is synchronous
-to its own clock and must be held low for at least three of its cycles.
+clk and ring_clk are asynchronous to each other. The parameter sets cross
+from the ring to the core by a four-phase handshake: the request and the
+acknowledge each pass a two-flop synchroniser, and the core copies the
+update registers, which hold still from the request until the
+acknowledge. The constraints bound each crossing path with a maximum
+delay and leave hold unchecked on it, so the top has nothing to time
+between the two clocks.
+
+Each reset is synchronous to its own clock and must be held low for at
+least three of its cycles. The resets may come in either order. The ring
+must hold valid sets, loaded with ring_shift and ring_update after
+ring_rst_n, before residual traffic can start after rst_n.
 The senders on the residual and snapshot links mark the first beat of each
 transfer (res_first, ctx_first) as well as the last. After rst_n the block
 discards beats until the next first beat, so a sender that leaves reset
@@ -69,15 +142,39 @@ stays low until they have landed. The ring must therefore hold valid sets,
 loaded with ring_shift and ring_update, before residual traffic can start.
 Every snapshot slot that a block names must be written again after rst_n.
 
+Link rules that the block does not check
+----------------------------------------
+
+The block trusts its senders and the encoder's controller on the
+following rules. A break is not reported, and the blocks concerned come
+out with wrong levels or are lost.
+
+* Every transfer on the residual and snapshot links starts with a beat
+  that has res_first or ctx_first high and ends with a beat that has
+  res_last or ctx_last high.
+* A snapshot has moved completely before the first beat of the first block
+  that uses its slot, and a slot is rewritten only after the first level
+  beat of the last block that used it has been accepted.
+* A block that must take a new parameter set moves its first beat at least
+  9 ring_clk cycles after the edge with ring_update, and R is not shifted
+  again before then.
+* lvl_ready does not wait for lvl_valid through logic that lvl_valid
+  itself needs. Either order of the two is allowed, because a low
+  lvl_ready only holds a beat that is already waiting.
+
 Scan
 ----
 
-Sixteen chains, scan_in[i] to scan_out[i], shift on scan_en at 200 MHz.
-Chains 0 to 14 hold clk flops and shift on clk, and chain 15 holds the
-ring_clk flops and shifts on ring_clk. The scan flops have only an
-inverted output, so a chain inverts once for each flop, and a pattern must
-allow for the chain's length. The layout log of scan stitching lists each
-chain's length and last flop.
+Sixteen chains, scan_in[i] to scan_out[i], shift while scan_en is high,
+at up to 200 MHz on both clocks. Chains 0 to 14 hold the clk flops and
+shift on clk, and chain 15 holds the ring_clk flops and shifts on
+ring_clk. scan_en must be low in mission mode, and the functional timing
+views assume it. The scan flops have only an inverted output, so a chain
+inverts once for each flop, and a pattern must allow for the chain's
+length. ``scan_chains.csv`` gives each chain's ports, clock, length and
+parity, as the shift check of the final netlist traced them. Each chain
+walks the flops of one clock net before the next, so few links cross
+between clock-gate subtrees.
 
 Power
 -----
@@ -86,10 +183,22 @@ The supply pins are the M9 straps, VDD and VSS. The static drop limit of the
 specification, 2% of 0.63 V, is for the block alone at its own pins. A top
 that adds its own drop must share the budget between the levels.
 
+The power figure of the sign-off run (76.5 mW at SS on the workload) and
+the drop analysis use the same power for every instance. For a memory that
+is the internal power of its typical-only Liberty view at the workload's
+activity, plus the specification's allowance of 1.2 mW for each 64x64
+memory and 1.5 mW for the 128x64. Each 64x64 level or coefficient memory
+therefore counts for about 7.0 mW (5.8 mW from the view and 1.2 mW
+added), or about 11 mA at 0.63 V, and the 128x64 snapshot memory for
+about 4.5 mW (3.0 and 1.5). The 1.2 and 1.5 mW figures are not the
+memories' whole power. Because the memory views are typical only, the
+power and the drop are estimates.
+
 Pass-through
 ------------
 
 pt_in_* enter on the west edge and pt_out_* leave on the east edge, in bit
-order over the full height. The two register stages sit at the edges, so
-the bus crosses the block in one cycle between them, and the top sees a
-register at each port.
+order over the full height. The bus has two register stages, one at each
+edge, so pt_out carries pt_in of two clk cycles before, and the bus
+crosses the block in one cycle between the stages. The top sees a
+register at each port. rst_n does not act on these registers.
