@@ -181,21 +181,23 @@ check-guards: $(FLOW_DIR)/2_floorplan.odb
 ci:
 	scripts/ci.sh
 
-# the whole build to GDS, the sign-off command and the project's own checks
+# the whole build to GDS, the project's own checks, the proof of the final netlist and the sign-off command
 SIGNOFF_CORES ?= 6
 SIGNOFF_FLAGS ?=
 signoff:
-	$(MAKE) gds views final-timing clock-report
+	$(MAKE) gds views final-timing clock-report path-report
 	status=0; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) equivalence-final || status=1; \
 	signoff run signoff/clary_fdu.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 clean:
-	rm -rf build/synth build/flow build/equivalence
+	rm -rf build/synth build/flow build/equivalence build/equivalence_final build/handoff
 
 FORCE:
 -include tools/route_tools.mk
 -include flow/route.mk
 -include flow/checks.mk
 -include flow/handoff.mk
+-include flow/equivalence.mk

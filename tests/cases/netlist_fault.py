@@ -64,6 +64,22 @@ def hold_register(text, cells, assigns, port):
     return text[:header] + hold + text[header:]
 
 
+def invert_output(text, ports, port):
+    # one output bit goes out through an inverter, while the logic inside keeps the true value
+    if port.split("[")[0] not in ports["output"]:
+        sys.exit(f"netlist_fault: no output {port}")
+    # after the last declaration, so that the port list and declarations stay as they are
+    header = text.index(";", [match.start() for match in re.finditer(r"\n\s*wire\s", text)][-1]) + 1
+    pattern = r"(?<![\w$.\\])" + re.escape(port) + r"(?![\w$\[])"
+    body, count = re.subn(pattern, "fault_invert_a", text[header:])
+    if not count:
+        sys.exit(f"netlist_fault: {port} is not connected")
+    print(f"netlist_fault: {port} inverted at the port, {count} connections moved to fault_invert_a")
+    invert = (f"\n wire fault_invert_a;\n INVx1_ASAP7_75t_L fault_invert (.A(fault_invert_a),\n"
+              f"    .Y({port}));")
+    return text[:header] + invert + body
+
+
 def main():
     parser = argparse.ArgumentParser(description="a netlist copy with one fault")
     parser.add_argument("--netlist", required=True)
@@ -71,16 +87,19 @@ def main():
     faults = parser.add_mutually_exclusive_group(required=True)
     faults.add_argument("--cut-chain", nargs=2, type=int, metavar=("CHAIN", "FLOP"))
     faults.add_argument("--hold-register", metavar="PORT")
+    faults.add_argument("--invert-output", metavar="PORT")
     args = parser.parse_args()
     if not os.path.isfile(args.netlist):
         sys.exit(f"netlist_fault: missing netlist {args.netlist}")
     with open(args.netlist) as handle:
         text = handle.read()
-    cells, assigns, _ = read_netlist(args.netlist)
+    cells, assigns, ports = read_netlist(args.netlist)
     if args.cut_chain:
         text = cut_chain(text, cells, assigns, *args.cut_chain)
-    else:
+    elif args.hold_register:
         text = hold_register(text, cells, assigns, args.hold_register)
+    else:
+        text = invert_output(text, ports, args.invert_output)
     os.makedirs(os.path.dirname(args.out) or ".", exist_ok=True)
     with open(args.out, "w") as handle:
         handle.write(text)
