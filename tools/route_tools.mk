@@ -11,5 +11,5 @@ export HOLD_ARGS := -hold_missed_only
 PNR_CONGESTION = awk '/GRT-0096/ { table = ""; keep = 1 } keep { table = table $$0 "\n" } \
   /^Total / { keep = 0 } END { printf "%s", table }' $(1)
 
-# Python with KLayout's module, for the GDS merge
+# Python with KLayout's module, for the GDS merge, the unit picture and the hand-off GDS check
 KLAYOUT_PYTHON := python3
