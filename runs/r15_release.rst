@@ -97,3 +97,14 @@ out (R14 judged two more draws of 63, whose places the report does not
 give, so they may overlap), and 1,229 compare points of the
 rtl check, which rest on random cycles. The final netlist itself was
 proved in full.
+
+The README's commands were also tried as a new user would run them. A
+fresh clone of commit 8b2ac18 with no build folder ran ``.ci/run`` (which
+calls ``make ci``) with an empty HOME and a bare environment: 7 checks
+passed and none failed, in 22 minutes beside the release run. Another
+fresh clone of commit 4565a59 ran ``make place`` with an empty HOME under
+strace, and opened no file outside the checkout, the installed tools and
+kits (``/opt``, ``/usr``), the system's own folders and ``/tmp``. The
+release clone above ran ``make signoff`` and ``make handoff`` in that
+order with no build folder but with the machine's HOME, and was not
+traced.
