@@ -201,3 +201,4 @@ FORCE:
 -include flow/checks.mk
 -include flow/handoff.mk
 -include flow/equivalence.mk
+-include flow/mutants.mk

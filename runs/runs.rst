@@ -38,4 +38,16 @@ R10 R09 with clock buffers under sign-off     +16.9     0         +4.3     0    
     VDD straps, no hold padding                                                                         checkout (r10_signoff_clean_checkout)
 R11 R10 again, clean checkout    sign-off     +16.9     0         +4.3     0           0      57.1%     SIGNOFF PASS, record
                                                                                                         check equal (r11_signoff_repeat)
+R12 R10 with the outline goal,   sign-off     +16.9     0         +4.3     0           0      29,089    SIGNOFF PASS, goal met
+    new machine                                                                               um2 die   (r12_outline_goal)
+R13 scan stitched one clock net  sign-off     +21.2     0         +3.9     0           n/a    56.6%     hold buffers 6,048 to
+    at a time                    slack                                                                  2,262 (r13_scan_stitch_by_clock)
+R14 layout of R13, seeds 2 and 3 sign-off     n/a       n/a       n/a      n/a         0      n/a       all passed, survivors
+                                 drc, mutants                                                           listed (r14_other_draws)
+                                 and rtl
+R15 release 1.0, commit 7f2f019  sign-off,    +21.2     0         +3.9     0           0      56.6%     SIGNOFF PASS at release
+                                 hand-off,                                                              (r15_release)
+                                 release
+R16 surviving mutants against    equivalence  n/a       n/a       n/a      n/a         n/a    n/a       2 proved equal, 6 undecided
+    the RTL                                                                                             (r16_mutant_proofs)
 === ============================ ============ ========= ========= ======== =========== ====== ========= ===================================
