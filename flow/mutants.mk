@@ -33,7 +33,7 @@ $(MUTANT_DIR)/%/result.txt: tests/mutants/%.patch $(MUTANT_DIR)/golden/ref.v $(R
 	echo $$(( $$(date +%s) - start )) > $(@D)/synth_seconds
 	@cp $(MUTANT_DIR)/golden/ref.v $(MUTANT_DIR)/golden/ref.v.boxes $(@D)/in/
 	@cp $(@D)/synth/$(TOP).v $(@D)/in/netlist.v
-	@cp -r $(@D)/synth/stages $(@D)/in/stages
+	@mv $(@D)/synth/stages $(@D)/in/stages
 	@$(MUTANT_JOB) > $(@D)/job.yaml
 	@echo "$*: proof"; start=$$(date +%s); status=0; \
 	( $(call MUTANT_LEC,$(@D)) ) > $(@D)/run.log 2>&1 || status=$$?; \

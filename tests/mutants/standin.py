@@ -1,15 +1,10 @@
 #!/usr/bin/env python3
-"""Prove a mutated unit against the original with Yosys and SymbiYosys.
-
-Signals of the two copies are paired by name and joined, except those that the
-change can reach. Every joined point and every output of the view is asserted
-equal, and sby proves the asserts by k-induction from the state in which all
-registers of both copies hold 0, with every input free (resets included).
-"""
+"""Prove a mutated unit equal to the original, or find where they part, with Yosys and sby."""
 
 import argparse
 import os
 import re
+import signal
 import subprocess
 import sys
 import time
@@ -41,7 +36,7 @@ def read_spec(path):
             spec[key].append(words)
         elif key in ('from', 'sources'):
             spec[key] = spec.get(key, []) + words
-        elif key in ('view', 'depth'):
+        elif key in ('view', 'depth', 'mode'):
             spec[key] = words[0]
         elif key == 'bits':
             spec[key] = True
@@ -57,7 +52,7 @@ def read_copy(rtl, spec):
     files = ' '.join(os.path.join(rtl, name) for name in spec['sources'])
     text = (f"read_slang --top {spec['view']} --single-unit --ignore-timing --ignore-assertions "
             f"{files} {GATE_CELL} {MEMORIES} {VIEWS}\n"
-            "proc\nflatten\nmemory_map\nsetundef -zero\nopt_clean\n")
+            "proc\nflatten\nmemory_map\nsetundef -zero\nsetundef -init -zero\nopt_clean\n")
     # single bits pair apart, where a change touches some bits of a word only
     if spec.get('bits'):
         text += 'techmap\nsplitnets\nopt_clean\n'
@@ -65,11 +60,14 @@ def read_copy(rtl, spec):
 
 
 def run(command, log, limit=None, folder=None):
+    # the solvers run below sby, so a time-out ends the whole group
     with open(log, 'w') as out:
+        process = subprocess.Popen(command, stdout=out, stderr=subprocess.STDOUT, cwd=folder, start_new_session=True)
         try:
-            return subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, timeout=limit,
-                                  cwd=folder).returncode
+            return process.wait(timeout=limit)
         except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
             return None
 
 
@@ -121,6 +119,9 @@ def main():
     out = os.path.abspath(args.out)
     os.makedirs(out, exist_ok=True)
     depth = int(spec.get('depth', 4))
+    mode = spec.get('mode', 'prove')
+    if mode not in ('prove', 'bmc'):
+        sys.exit(f'{args.spec}: mode is prove or bmc')
 
     # a change made for one instance is on in the unit, which holds that instance alone
     gate = f'{out}/gate_rtl'
@@ -158,7 +159,7 @@ def main():
         script.write('design -copy-from gold -as gold gold\ndesign -copy-from gate -as gate gate\n')
         script.write(f'equiv_make -blacklist {out}/blacklist.txt gold gate equiv\n')
         script.write(f'hierarchy -top equiv\nopt_clean\nwrite_rtlil {out}/joined.il\ntechmap -map %equivmap t:$equiv\n')
-        script.write('chformal -lower\nopt -fast\nstat\n')
+        script.write('chformal -lower\nopt -fast\nsetundef -zero\nstat\n')
         script.write(f'write_rtlil {out}/equiv.il\n')
     if run(['yosys', '-q', '-l', f'{out}/equiv.log', f'{out}/equiv.ys'], f'{out}/equiv.out') != 0:
         sys.exit(f'stand-in: the joined design was not built, see {out}/equiv.log')
@@ -175,7 +176,7 @@ def main():
     asserts = len(re.findall(r'^  cell \$assert ', text, re.M))
 
     with open(f'{out}/proof.sby', 'w') as job:
-        job.write(f'[options]\nmode prove\ndepth {depth}\nmulticlock on\n\n[engines]\nsmtbmc yices\n\n'
+        job.write(f'[options]\nmode {mode}\ndepth {depth}\nmulticlock on\n\n[engines]\nsmtbmc yices\n\n'
                   '[script]\nread_rtlil proof.il\nhierarchy -top equiv\nsetundef -undriven -anyseq\n'
                   'setundef -init -zero\n\n[files]\nproof.il\n')
     # the paired signal behind each assert, for the report of a failure
@@ -188,7 +189,11 @@ def main():
     seconds = int(time.time() - begin)
     log = open(f'{out}/sby.log').read()
     where = f"{spec['view']} of {', '.join(spec['sources'])}"
-    if status == 0 and 'DONE (PASS' in log:
+    if status == 0 and 'DONE (PASS' in log and mode == 'bmc':
+        verdict = 'undecided'
+        detail = (f'bounded check only: no difference within {depth} steps ({depth // 2} clock cycles) from the state '
+                  f'in which every register of both copies is 0, {asserts} asserts of {where}')
+    elif status == 0 and 'DONE (PASS' in log:
         verdict = 'equal'
         detail = (f'proved by k-induction at depth {depth}: all {asserts} asserts of {where} hold in every cycle, '
                   f'the outputs of the view among them ({len(blacklist)} signals left unpaired), from the state in '
