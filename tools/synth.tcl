@@ -1,6 +1,6 @@
-# usage: gatesyn tools/synth.tcl TOP FILELIST SDC OUTDIR [NAME=VALUE ..]
+# usage: gatesyn tools/synth.tcl TOP FILELIST SDC OUTDIR [DEFINE=VALUE ..]
 lassign $argv top filelist sdc outdir
-set parameters [lrange $argv 4 end]
+set defines [lrange $argv 4 end]
 set libdir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 file mkdir $outdir
 
@@ -39,7 +39,7 @@ set_design_rules -same_polarity
 set_keep_hierarchy {*}$::env(SYNTH_KEEP)
 
 set options {}
-foreach parameter $parameters { lappend options -parameter $parameter }
+foreach define $defines { lappend options -define $define }
 read_rtl -top $top {*}$options {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
