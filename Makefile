@@ -3,15 +3,27 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 TOP := clary_fdu
-PARAMETERS := LANES=3
+
+# sign-off levels: the three-lane release and the four-lane derivative, each with its own build folder
+LEVEL ?= clary_fdu
+ifeq ($(LEVEL),clary_fdu)
+BUILD := build
+DEFINES :=
+else ifeq ($(LEVEL),clary_fdu_l4)
+BUILD := build/l4
+DEFINES := CLARY_FDU_LANES=4
+else
+$(error LEVEL is clary_fdu or clary_fdu_l4)
+endif
+export FLOW_BUILD := $(BUILD)
 RTL_LIST := $(firstword $(wildcard rtl/*.f) rtl/files.f)
 RTL_SOURCES := $(shell find rtl -name '*.sv' -o -name '*.svh' -o -name '*.v' -o -name '*.f' | sort)
 RTL_FILES := $(foreach file,$(shell grep -v -e '^ *$$' -e '^ *[\#/]' -e 'models/' $(RTL_LIST) 2>/dev/null),\
   $(if $(wildcard $(file)),$(file),$(dir $(RTL_LIST))$(file)))
 
-SYNTH_DIR := build/synth
-FLOW_DIR := build/flow
-LEC_DIR := build/equivalence
+SYNTH_DIR := $(BUILD)/synth
+FLOW_DIR := $(BUILD)/flow
+LEC_DIR := $(BUILD)/equivalence
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 include tools/tools.mk
@@ -39,11 +51,11 @@ endef
 
 # synthesis
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call stamp,$(RTL_SOURCES) tools/synth.tcl constraints/func.sdc,$(SYNTH) $(PARAMETERS))
+	$(call stamp,$(RTL_SOURCES) tools/synth.tcl constraints/func.sdc,$(SYNTH) $(DEFINES))
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 	@echo "synth: started"; start=$$(date +%s); \
-	if ! $(SYNTH) $(TOP) $(RTL_LIST) constraints/func.sdc $(SYNTH_DIR) $(PARAMETERS) > $(SYNTH_DIR)/synth.log 2>&1; then \
+	if ! $(SYNTH) $(TOP) $(RTL_LIST) constraints/func.sdc $(SYNTH_DIR) $(DEFINES) > $(SYNTH_DIR)/synth.log 2>&1; then \
 	  tail -25 $(SYNTH_DIR)/synth.log; exit 1; fi; \
 	echo "synth: done in $$(( $$(date +%s) - start )) s"
 	@grep -E '^ +[A-Za-z0-9_]+ +[^ ]+ +\($$' $@ | awk '{ name = $$2; sub(/^\\/, "", name); \
@@ -132,7 +144,7 @@ readme-picture: $(FLOW_DIR)/reports/final_units.png $(FLOW_DIR)/reports/final.pn
 
 # equivalence of the placed netlist with the RTL
 $(LEC_DIR)/inputs.sha256: $(FLOW_DIR)/4_place.odb FORCE
-	$(call stamp,$(RTL_SOURCES) $(FLOW_DIR)/4_place.odb $(LEC_JOB_FILE),$(LEC_REF) $(PARAMETERS))
+	$(call stamp,$(RTL_SOURCES) $(FLOW_DIR)/4_place.odb $(LEC_JOB_FILE),$(LEC_REF) $(DEFINES))
 
 $(LEC_DIR)/report.json: $(LEC_DIR)/inputs.sha256 $(FLOW_DIR)/4_place.odb
 	@rm -rf $(LEC_DIR)/in && mkdir -p $(LEC_DIR)/in
@@ -154,15 +166,15 @@ check-floorplan: $(FLOW_DIR)/4_place.odb
 
 check-floorplan-bad:
 	@if python3 scripts/check_floorplan.py --settings flow/settings.tcl \
-	  --floorplan tests/cases/bad_floorplan.def > build/check_floorplan_bad.log 2>&1; then \
-	  cat build/check_floorplan_bad.log; echo "check-floorplan-bad: the bad layout passed"; exit 1; fi
+	  --floorplan tests/cases/bad_floorplan.def > $(BUILD)/check_floorplan_bad.log 2>&1; then \
+	  cat $(BUILD)/check_floorplan_bad.log; echo "check-floorplan-bad: the bad layout passed"; exit 1; fi
 	@for rule in outline pin_side macro_channel macro_orientation; do \
-	  grep -q "FAIL $$rule" build/check_floorplan_bad.log || \
-	  { cat build/check_floorplan_bad.log; echo "check-floorplan-bad: $$rule not caught"; exit 1; }; done
+	  grep -q "FAIL $$rule" $(BUILD)/check_floorplan_bad.log || \
+	  { cat $(BUILD)/check_floorplan_bad.log; echo "check-floorplan-bad: $$rule not caught"; exit 1; }; done
 	@echo "check-floorplan-bad: the bad layout fails as it should"
 
 # the flow must stop on each of these faults, with its own message
-GUARD_DIR := build/guards
+GUARD_DIR := $(BUILD)/guards
 define guard
 	@rm -rf $(GUARD_DIR)/$(1) && mkdir -p $(GUARD_DIR)/$(1) $(if $(5),&& cp $(5) $(GUARD_DIR)/$(1)/)
 	@if env FLOW_RESULTS=$(GUARD_DIR)/$(1) $(2) $(PNR) flow/$(3).tcl > $(GUARD_DIR)/$(1).log 2>&1; then \
@@ -189,11 +201,11 @@ signoff:
 	status=0; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) equivalence-final || status=1; \
-	signoff run signoff/clary_fdu.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 clean:
-	rm -rf build/synth build/flow build/equivalence build/equivalence_final build/handoff
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(LEC_DIR) $(BUILD)/equivalence_final $(BUILD)/handoff $(BUILD)/checks
 
 FORCE:
 -include tools/route_tools.mk

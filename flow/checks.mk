@@ -1,6 +1,6 @@
 include tools/checks_tools.mk
 
-CHECK_DIR := build/checks
+CHECK_DIR := $(BUILD)/checks
 CHECK_NETLIST := $(FLOW_DIR)/final.v
 CHECK_TIMEOUT := 600
 SLVT_LIMIT := 32

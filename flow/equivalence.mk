@@ -1,6 +1,6 @@
 include tools/equivalence_final.mk
 
-LEC_FINAL_DIR := build/equivalence_final
+LEC_FINAL_DIR := $(BUILD)/equivalence_final
 LEC_FINAL_NETLIST := $(FLOW_DIR)/final.v
 
 # An inverter on lvl_data[5] ended undecided at the budget, with or without the
@@ -45,7 +45,7 @@ endef
 
 # equivalence of the final netlist with the RTL
 $(LEC_FINAL_DIR)/inputs.sha256: $(FLOW_DIR)/final.odb FORCE
-	$(call stamp,$(RTL_SOURCES) $(LEC_FINAL_NETLIST) $(LEC_FINAL_JOB_FILE) tools/equivalence_final.mk flow/equivalence.mk,$(LEC_REF) $(PARAMETERS))
+	$(call stamp,$(RTL_SOURCES) $(LEC_FINAL_NETLIST) $(LEC_FINAL_JOB_FILE) tools/equivalence_final.mk flow/equivalence.mk,$(LEC_REF) $(DEFINES))
 
 $(LEC_FINAL_DIR)/proved: $(LEC_FINAL_DIR)/inputs.sha256 $(FLOW_DIR)/final.odb
 	$(call final_equivalence,$(LEC_FINAL_DIR),$(LEC_FINAL_NETLIST),equivalence-final)

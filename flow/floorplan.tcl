@@ -171,7 +171,7 @@ foreach inst $macros {
       if {$lane < $middle} {
         place_memory $inst north E [expr {$lane_left + 1.0}]
       } elseif {$lane > $middle} {
-        set coef_east $inst
+        if {$lane == $lanes - 1} { set coef_east $inst }
         place_memory $inst north W [expr {$lane_left + $lane_pitch - 1.0 - $width}]
       } else {
         place_memory $inst north W $lane_centre

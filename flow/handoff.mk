@@ -1,4 +1,4 @@
-HANDOFF_DIR := build/handoff
+HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/checks
 HANDOFF_CORNERS := SS FF
 HANDOFF_MODES := func shift

@@ -1,9 +1,10 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set libdir $platform/lib/NLDM
-set results build/flow
-set reports build/flow/reports
+set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build"}]
+set results $build/flow
+set reports $build/flow/reports
 set design clary_fdu
-set netlist build/synth/clary_fdu.v
+set netlist $build/synth/clary_fdu.v
 set sdc constraints/func.sdc
 set vt_list {LVT SLVT}
 set threads 4

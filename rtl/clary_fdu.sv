@@ -1,5 +1,9 @@
+`ifndef CLARY_FDU_LANES
+`define CLARY_FDU_LANES 3
+`endif
+
 module clary_fdu #(
-  parameter int LANES = 3
+  parameter int LANES = `CLARY_FDU_LANES
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -13,6 +13,7 @@ UNITS = [
     ("lane 0", r"u_lane\[0\][./]", "#3b6fd4"),
     ("lane 1", r"u_lane\[1\][./]", "#2ca05a"),
     ("lane 2", r"u_lane\[2\][./]", "#8e5ccf"),
+    ("lane 3", r"u_lane\[3\][./]", "#4fa8a0"),
     ("transform", r"u_xform[./]", "#f08c1e"),
     ("rate", r"u_rate_prep[./]", "#d8343a"),
     ("residual input", r"u_res_in[./]", "#f2cd2a"),
@@ -167,7 +168,7 @@ def main():
 
     # colour key under the die
     column = die_box.width() / KEY_COLUMNS
-    for index, (label, _, _) in enumerate(colours):
+    for index, (label, _, _) in enumerate(entry for entry in colours if counts[entry[0]]):
         row, place = divmod(index, KEY_COLUMNS)
         x = die_box.left + place * column + 2.0
         y = die_box.bottom - 4.0 - row * 6.0
