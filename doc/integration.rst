@@ -183,7 +183,7 @@ The supply pins are the M9 straps, VDD and VSS. The static drop limit of the
 specification, 2% of 0.63 V, is for the block alone at its own pins. A top
 that adds its own drop must share the budget between the levels.
 
-The power figure of the sign-off run (76.5 mW at SS on the workload) and
+The power figure of the release run R15 (77.7 mW at SS on the workload) and
 the drop analysis use the same power for every instance. For a memory that
 is the internal power of its typical-only Liberty view at the workload's
 activity, plus the specification's allowance of 1.2 mW for each 64x64
