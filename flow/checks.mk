@@ -45,7 +45,7 @@ check-xprop: $(CELL_MODELS)
 	  --sources $(NETLIST_SOURCES) $(CHECK_NETLIST) --simulator "$(CHECK_SIM)" --timeout $(CHECK_TIMEOUT) \
 	  --log $(CHECK_DIR)/xprop/netlist.log --figures $(CHECK_DIR)/xprop_netlist.txt
 	python3 scripts/check_xprop.py --view rtl --testbench tb/xprop_tb.sv \
-	  --sources tb/cells/ICGx1_ASAP7_75t_L.sv $(MEMORY_MODELS) --file-list $(RTL_LIST) --simulator "$(CHECK_SIM)" \
+	  --sources tb/cells/ICGx1_ASAP7_75t_L.sv $(MEMORY_MODELS) --file-list $(RTL_LIST) --simulator "$(CHECK_SIM) $(CHECK_DEFINES)" \
 	  --timeout $(CHECK_TIMEOUT) --log $(CHECK_DIR)/xprop/rtl.log --figures $(CHECK_DIR)/xprop_rtl.txt
 
 check-xprop-bad: $(CELL_MODELS)

@@ -8,7 +8,7 @@ LEC_FINAL_NETLIST := $(FLOW_DIR)/final.v
 # fault on its output is refuted in a few frames.
 LEC_FINAL_FAULT := pt_out_data[5]
 
-.PHONY: equivalence-final equivalence-final-bad
+.PHONY: equivalence-final equivalence-final-bad equivalence-release
 
 # the netlist as the checker reads it: scan outputs made internal, fill and tap cells removed
 define FINAL_NETLIST_COPY
@@ -27,10 +27,10 @@ print(f"{target}: scan_out made internal, {removed} fill and tap cells removed")
 endef
 export FINAL_NETLIST_COPY
 
-# one run of the job: folder, netlist, name
+# one run of the job: folder, netlist, name, and the reference's sources where not the RTL as it stands
 define final_equivalence
 	@rm -rf $(1)/in $(1)/report.json $(1)/figures.txt && mkdir -p $(1)/in
-	@$(call LEC_REF,$(1)/in/ref.v) $(RTL_FILES) > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
+	@$(call LEC_REF,$(1)/in/ref.v) $(or $(4),$(RTL_FILES)) > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
 	@python3 -c "$$FINAL_NETLIST_COPY" $(2) $(1)/in/netlist.v
 	@cp -r $(SYNTH_DIR)/stages $(1)/in/stages
 	@$(LEC_FINAL_JOB) > $(1)/job.yaml
@@ -68,3 +68,20 @@ equivalence-final-bad: $(FLOW_DIR)/final.odb
 	@grep -qF 'difference $(LEC_FINAL_FAULT) ' $(LEC_FINAL_DIR)/bad/figures.txt || \
 	  { echo "equivalence-final-bad: $(LEC_FINAL_FAULT) not among the differences"; exit 1; }
 	@echo "equivalence-final-bad: the faulty netlist fails at $(LEC_FINAL_FAULT) as it should"
+
+# The three-lane netlist synthesised from this RTL against the RTL of release 1.0, which
+# shows that work on the derivative left the released block as it was.
+RELEASE_COMMIT := 7f2f019
+LEC_RELEASE_DIR := $(BUILD)/equivalence_release
+RELEASE_RTL = $(addprefix $(LEC_RELEASE_DIR)/release/,$(shell grep -v -e '^ *$$' -e '^ *[\#/]' -e 'models/' \
+  $(LEC_RELEASE_DIR)/release/rtl/files.f))
+
+$(LEC_RELEASE_DIR)/release/rtl/files.f:
+	@rm -rf $(LEC_RELEASE_DIR)/release && mkdir -p $(LEC_RELEASE_DIR)/release
+	git archive $(RELEASE_COMMIT) rtl | tar -x -C $(LEC_RELEASE_DIR)/release
+
+equivalence-release: $(NETLIST) $(LEC_RELEASE_DIR)/release/rtl/files.f
+	@[ "$(LEVEL)" = clary_fdu ] || { echo "equivalence-release: for the three-lane level only"; exit 1; }
+	$(call final_equivalence,$(LEC_RELEASE_DIR),$(NETLIST),equivalence-release,$(RELEASE_RTL))
+	@grep -qx 'result  *pass' $(LEC_RELEASE_DIR)/figures.txt || \
+	  { echo "equivalence-release: not a full proof, see $(LEC_RELEASE_DIR)/run.log"; exit 1; }
