@@ -242,6 +242,19 @@ module clary_fdu #(
     );
   end
 
+  // a coefficient write must miss the region of every block that is complete but not yet started
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(coef_we != '0 && blk_push && coef_waddr[5:4] == blk_region))
+    else $error("coefficient write into region %0d, which holds a block on its way to the queue",
+                $sampled(coef_waddr[5:4]));
+
+  for (genvar entry = 0; entry < 3; entry++) begin : g_queue_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !(coef_we != '0 && u_rate_prep.queue_count > 2'((entry + 3 - u_rate_prep.queue_rd) % 3)
+        && coef_waddr[5:4] == u_rate_prep.queue_region[entry]))
+      else $error("coefficient write into region %0d, which holds a queued block", $sampled(coef_waddr[5:4]));
+  end
+
   // the lanes run in lockstep, so lane 0 speaks for all
   decide #(.LANES(LANES)) u_decide (
     .clk        (clk),

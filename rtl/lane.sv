@@ -187,6 +187,11 @@ module lane (
     .wr_data(coef_wdata)
   );
 
+  // the transform must not write the region of the block that this lane reads or is about to start
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(coef_we && ((a_valid && coef_waddr[5:4] == a_region) || (seq_valid && coef_waddr[5:4] == seq_region))))
+    else $error("coefficient write into region %0d, which the lane still reads", $sampled(coef_waddr[5:4]));
+
   // quantise
   logic [15:0] c_coef;
   logic        d_valid;
