@@ -86,7 +86,7 @@ pdn: $(FLOW_DIR)/3_pdn.odb
 
 # global placement and scan stitching
 $(FLOW_DIR)/4_1_global.sha256: $(FLOW_DIR)/3_pdn.odb FORCE
-	$(call stamp,$(FLOW_DIR)/3_pdn.odb flow/global_place.tcl flow/scan_stitch.tcl $(COMMON),$(PNR))
+	$(call stamp,$(FLOW_DIR)/3_pdn.odb flow/global_place.tcl flow/scan_stitch.tcl flow/unit_guides.tcl $(COMMON),$(PNR) guides=$(FLOW_UNIT_GUIDES))
 
 $(FLOW_DIR)/4_1_global.odb: $(FLOW_DIR)/4_1_global.sha256 $(FLOW_DIR)/3_pdn.odb
 	$(call run,4_1_global,$(PNR) flow/global_place.tcl)

@@ -48,3 +48,6 @@ set clock_layers M4-M7
 set place_density 0.62
 set scan_chains 16
 set scan_en_fanout 24
+
+# region guides per unit for global placement, off unless FLOW_UNIT_GUIDES turns them on
+set unit_guides [expr {[info exists ::env(FLOW_UNIT_GUIDES)] ? $::env(FLOW_UNIT_GUIDES) : 0}]
