@@ -130,6 +130,7 @@ def main():
     outline_layer = layout.layer(100, 0)
     text_layer = layout.layer(101, 0)
     counts = dict.fromkeys(layers, 0)
+    places = {label: ([], []) for label in layers}
     other_names = {}
 
     # cells and memories
@@ -149,6 +150,8 @@ def main():
         else:
             label = next(label for label, pattern in patterns if pattern.match(name))
         counts[label] += 1
+        places[label][0].append(box.center().x)
+        places[label][1].append(box.center().y)
         top.shapes(layers[label]).insert(box)
         if label == "other":
             stem = re.match(r"\D*", name).group().rstrip("_") or "_N_"
@@ -202,7 +205,21 @@ def main():
     height = round(args.width * window.height() / window.width())
     view.save_image_with_options(args.out, args.width, height, 1, 3, 0, window, False)
 
-    lines = [f"{label:16} {count:7d}" for label, count in counts.items()]
+    # where each unit lies: the median cell and the span of the middle 80% of its cells, in um
+    def spread(values):
+        values = sorted(values)
+        if not values:
+            return "-", "-"
+        pick = lambda share: values[min(len(values) - 1, int(share * len(values)))]
+        return f"{pick(0.5):6.1f}", f"{pick(0.1):6.1f}..{pick(0.9):6.1f}"
+
+    lines = [f"{'unit':16} {'cells':>7}  {'x median':>8}  {'x 10..90%':>14}  {'y median':>8}  {'y 10..90%':>14}"]
+    for label, count in counts.items():
+        if not count:
+            continue
+        x_median, x_span = spread(places[label][0])
+        y_median, y_span = spread(places[label][1])
+        lines.append(f"{label:16} {count:7d}  {x_median:>8}  {x_span:>14}  {y_median:>8}  {y_span:>14}")
     lines.append(f"{'total':16} {sum(counts.values()):7d}")
     lines.append(f"{'memories':16} {len(memories):7d}")
     lines.append("")
