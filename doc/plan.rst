@@ -10,10 +10,13 @@ levels of the cheapest candidate to the entropy coder. The encoder carries
 two instances, which take alternate CTU rows.
 
 The block is one flat ASAP7 partition, clocked at 1.05 GHz (952 ps). The
-number of candidate lanes is the top-level parameter ``LANES``. Four lanes
-were planned, with about 52,000 placed cells and nine SRAM macros, and
+number of candidate lanes is the top-level parameter ``LANES``, whose
+default is the define ``CLARY_FDU_LANES`` (3 when it is not defined). Four
+lanes were planned, with about 52,000 placed cells and nine SRAM macros, and
 three are accepted, at the same block rate with one candidate fewer. The
-block is built with three lanes and seven macros (see Units and size).
+released block is built with three lanes and seven macros (see Units and
+size). The four-lane derivative is a second sign-off level of the same RTL
+(see Four-lane derivative).
 
 Throughput and clock
 --------------------
@@ -426,7 +429,8 @@ lvl_ready to its port registers and skid 952 - 430 - 30 = 492 ps
 registered outputs                       952 - 380 - 30 = 542 ps
 pass-through west port to stage 1        952 - 520 - 30 = 402 ps
 pass-through stage 2 to east port        952 - 430 - 30 = 492 ps
-pass-through stage 1 to stage 2          one cycle over about 220 um
+pass-through stage 1 to stage 2          one cycle over about 230 um
+                                         (250 um at four lanes)
 ring ports on ring_clk                   10 - 4 = 6 ns less uncertainty
 ======================================== ==========================
 
@@ -463,19 +467,73 @@ Floorplan
 ---------
 
 The die is a rectangle of about 2:1, long side east-west, with 52% of the
-core filled by cells and macros at the start. The lanes are columns, one
-for each lane, lane 0 in the west. Each coefficient macro is on the north edge above its
-lane and each level macro on the south edge below it, flush with the core
-edge, with its pins facing the lane. Every macro pin side keeps a 4 um
-channel clear of macros for hold buffers. The transform and rate unit sit
-below the north macro row in the centre, beside the residual pins, with the
-snapshot macro next to the snapshot pins. The decision and output logic and
-the lvl_ready port registers sit at the south centre, beside the level pins.
+core filled by cells and macros at the start. Each coefficient macro is on
+the north edge above its lane and each level macro on the south edge below
+it, lane 0 in the west, flush with the core edge. Every signal pin of both
+macro types is on one edge in M4, so the macros are mirrored, never turned:
+a turn by 90 degrees would stand their M4 supply bars upright. The pins of
+the lanes west of the centre face east and those east of it face west,
+each towards the middle of its own lane, and every pin side keeps a 4 um
+channel clear of macros for hold buffers. The coefficient macros hug the
+outer side of their lanes, which leaves the north centre free, and the
+snapshot macro stands a channel west of the easternmost coefficient macro,
+below the snapshot pins. The residual pins are at the north centre, the
+level pins at the south centre.
 
-The pass-through registers are in two columns, stage 1 along the west edge
-and stage 2 along the east edge, with pins spread over the full height in
-bit order. The bus crosses on M6, away from the north band where the
-broadcasts leave the centre.
+The pass-through registers are in two fenced columns, stage 1 along the
+west edge and stage 2 along the east edge, with pins spread over the full
+height in bit order. The bus crosses on M6.
+
+The logic between the fences is placed freely. The lanes do not keep to
+columns, and the transform lies along the west edge. The table gives the
+median position of each unit's cells at placement, in um from the south-west
+corner, with the span of the middle 80% of its cells in x (runs R17 and R18).
+
+============== ============================== ==============================
+Unit           Three lanes (238 x 122 um die) Four lanes (258 x 133 um die)
+============== ============================== ==============================
+lane 0         (81, 56), x 55 to 129          (86, 78), x 62 to 122
+lane 1         (107, 35), x 71 to 136         (94, 46), x 62 to 122
+lane 2         (183, 57), x 156 to 206        (179, 37), x 154 to 199
+lane 3                                        (209, 64), x 169 to 229
+transform      (31, 65), x 13 to 51           (27, 64), x 11 to 45
+rate unit      (186, 72), x 116 to 224        (199, 84), x 136 to 244
+residual input (66, 101), x 54 to 158         (55, 114), x 46 to 132
+snapshot       (192, 101), x 185 to 203       (208, 116), x 201 to 219
+decision       (106, 15), x 88 to 133         (123, 20), x 121 to 129
+level output   (111, 6), x 97 to 136          (133, 6), x 122 to 147
+ring           (159, 111), x 139 to 176       (131, 123), x 107 to 154
+============== ============================== ==============================
+
+The transform is tied to the residual input by about 1,560 nets and to
+little else. Its coefficient write bus reaches the memory of every lane, so
+it costs about the same from anywhere between the outer memories, and the
+two units settle on the free west side. The rate unit sits north-east,
+next to the snapshot macro that it reads, and the about 880 broadcast nets
+that reach every lane draw the lanes around it rather than into columns.
+
+Region guides that hold each lane to its column and the transform and rate
+unit to the north centre (``FLOW_UNIT_GUIDES=1``, run R18) were measured at
+global route against free placement on both levels:
+
+============================== ============= ============= ============= =============
+Figure at global route         3 lanes free  3 lanes       4 lanes free  4 lanes
+                                             guided                      guided
+============================== ============= ============= ============= =============
+routed wire (um)               822,905       995,962       967,305       1,136,976
+gcell edges over capacity      454           729           152           703
+setup WNS at SS (ps)           +10.5         +10.7         +10.9         +10.9
+hold WNS at FF (ps)            +4.9          +5.1          +5.1          +4.6
+hold buffers                   2,232         2,152         2,536         2,639
+power at SS, default activity  191 mW        199 mW        230 mW        220 mW
+============================== ============= ============= ============= =============
+
+Guided placement meets timing as well but costs 21% (three lanes) and 18%
+(four lanes) more wire and several times the overflowing edges, about 60%
+of the extra wire being the broadcast, which must then span every lane
+column. Placement is therefore left free. The floorplan fixes the macros,
+pins and pass-through columns, and the block-start broadcast is registered
+at each lane's entry wherever the lane lands.
 
 Signals use M1 to M7. The power grid is M1 and M2 rails under M8 horizontal
 and M9 vertical straps, joined by via stacks, and the block's supply pins
@@ -510,3 +568,52 @@ and chain 15 the ring_clk flops, so no chain crosses a clock. ASAP7 scan
 flops have only an inverted output, so the chains invert. No chain ends on
 the first stage of a synchroniser. The scan ports are declared in the RTL
 with the outputs tied low, and are connected when the chains are stitched.
+
+Four-lane derivative
+--------------------
+
+The derivative ``clary_fdu_l4`` is the planned configuration: the same RTL
+with ``CLARY_FDU_LANES`` defined as 4, four candidates a block and nine
+macros, at the same clock, modes, port budgets, edges, layers, drop limit,
+SLVT share and throughput. Its design description and bench take the define,
+and the bench reads the four-candidate vectors of ``tests/cases/l4``. The
+floorplan, grid and flow scripts find lanes, macros and pins by query and
+serve both levels unchanged.
+
+============================== ============================ ============================
+Item                           Three lanes (release 1.0)    Four lanes (derivative)
+============================== ============================ ============================
+sign-off level                 clary_fdu                    clary_fdu_l4
+macros                         3 + 3 regfile 64x64,         4 + 4 regfile 64x64,
+                               1 ram 128x64                 1 ram 128x64
+residual beats a block         24                           32
+synthesised cells              67,214                       80,596
+cell area at scan-flop size    12,468.7 um2                 14,514.3 um2
+macro area                     1,765.6 um2                  2,233.8 um2
+core                           234.04 x 117.72 um           253.85 x 128.52 um
+die                            238.36 x 122.04 um           258.17 x 132.84 um
+                               (29,089 um2)                 (34,296 um2)
+utilisation at the floorplan   52.1%                        51.8%
+============================== ============================ ============================
+
+The outline follows from the first synthesis as for three lanes. The core
+height is the square root of half the cell and macro area at 52%, rounded up
+to whole rows and then raised by whole rows until the pins of the north
+macros fall on M4 tracks (six rows at four lanes, two at three). The width
+is twice the first height, rounded to sites, and a 2.16 um margin surrounds
+the core. The four-lane synthesis has 0.180 um2 a cell at scan-flop size.
+The same rule at 51% and 53% gives dies of about 34,800 and 33,500 um2,
+which is the range of the outline goal for the derivative's limits.
+
+With four candidates the transform engine has no idle slot. The column pass
+of a candidate runs interleaved with the row pass of the next, so a row
+result has eight slots to reach the transpose buffer, and the three
+coefficient regions each free about 18 cycles before the transform claims
+them again. The four-lane workload shows blocks 64.0 cycles apart with the
+transform busy on every cycle, and assertions in the RTL fail any
+coefficient write into a region that a lane still reads or holds for a
+queued block.
+
+The broadcast of the rate unit now reaches four lanes, whose entries lie up
+to about 130 um from the rate unit. Each lane registers the broadcast where
+it enters, so the hop is a single wire of the cycle in every case.
