@@ -1,6 +1,13 @@
 `timescale 1ns/1ps
 
+`ifndef CLARY_FDU_LANES
+`define CLARY_FDU_LANES 3
+`endif
+
 module clary_fdu_tb;
+
+  localparam int LANES = `CLARY_FDU_LANES;
+  localparam int RESIDUAL_BEATS = 8 * LANES;
 
   localparam int MAX_WORDS = 16384;
   localparam int MAX_FILES = 4;
@@ -31,8 +38,11 @@ module clary_fdu_tb;
   localparam int unsigned PASS_NOISE_SEED = 32'h51a7c0de;
   localparam int REWRITE_QUIET_CYCLES = 40;
   localparam int REWRITE_TRIALS = 16;
-  localparam int REWRITE_DELAYS [REWRITE_TRIALS] =
-    '{52, 100, 56, 100, 62, 100, 68, 100, 74, 100, 52, 100, 53, 100, 54, 100};
+  // the snapshot read of a block that starts on an empty datapath begins 16 cycles a candidate
+  // and 27 more after its first residual beat, since the transform takes a row and a column
+  // slot for each row. Delays count from that read, and the lock is off 41 cycles after it
+  localparam int REWRITE_READ_CYCLES = 16 * LANES + 27;
+  localparam int REWRITE_DELAYS [REWRITE_TRIALS] = '{0, 48, 4, 48, 10, 48, 16, 48, 22, 48, 0, 48, 1, 48, 2, 48};
   localparam int REWRITE_PAUSES [REWRITE_TRIALS] = '{0, 20, 0, 30, 0, 90, 0, 60, 0, 90, 90, 40, 0, 20, 90, 90};
   localparam int REWRITE_GAPS [REWRITE_TRIALS] = '{0, 20, 0, 30, 0, 0, 0, 60, 0, 0, 0, 40, 0, 20, 0, 0};
   localparam int STRAY_RESIDUAL_BEATS = 5;
@@ -152,10 +162,10 @@ module clary_fdu_tb;
   int unsigned noise_seed = 32'h0badcafe;
   int unsigned ring_seed = 32'h2468ace1;
 
-  // vectors
+  // vectors, the released three-lane level in tests/cases and each other level in a folder of its own
+  string case_folder = LANES == 3 ? "tests/cases" : $sformatf("tests/cases/l%0d", LANES);
   logic [127:0] vec [0:MAX_WORDS-1];
-  int lanes = 0;
-  int record_words = 0;
+  int record_words = 17 + RESIDUAL_BEATS + 16;
   int record_count = 0;
   int file_first [0:MAX_FILES-1];
   int file_blocks [0:MAX_FILES-1];
@@ -178,6 +188,7 @@ module clary_fdu_tb;
   bit ring_shifting = 1'b0;
 
   int block_state [0:MAX_STREAM-1];
+  int first_residual_edge [0:MAX_STREAM-1];
   int first_level_edge [0:MAX_STREAM-1];
   int last_level_edge [0:MAX_STREAM-1];
   int sent_edge [0:MAX_STREAM-1];
@@ -365,7 +376,7 @@ module clary_fdu_tb;
 
   // files are placed one after another, each with its header, sets and records
   task automatic load_file(input int f, inout int next_word);
-    string path = $sformatf("tests/cases/%s.memh", file_names[f]);
+    string path = $sformatf("%s/%s.memh", case_folder, file_names[f]);
     int base = next_word;
     int blocks;
     int last_new [0:7];
@@ -374,11 +385,9 @@ module clary_fdu_tb;
     $readmemh(path, vec, base);
     if (vec[base][127] !== 1'b0) fail($sformatf("no vectors in %s", path));
     blocks = int'(vec[base][15:0]);
-    if (lanes == 0) begin
-      lanes = int'(vec[base][19:16]);
-      record_words = 17 + 8 * lanes + 16;
-    end
-    if (blocks < 1 || lanes < 1 || lanes > 4 || int'(vec[base][19:16]) != lanes
+    if (int'(vec[base][19:16]) != LANES)
+      fail($sformatf("%s holds %0d candidates a block, the design has %0d", path, int'(vec[base][19:16]), LANES));
+    if (blocks < 1 || LANES < 1 || LANES > 4
         || record_count + blocks > MAX_RECORDS || base + 17 + blocks * record_words > MAX_WORDS)
       fail($sformatf("bad vector header %h in %s", vec[base], path));
     if (vec[base + 9 + blocks * record_words - 1][127] !== 1'b0)
@@ -512,6 +521,7 @@ module clary_fdu_tb;
     trial_next[1] = 0;
     for (int s = 0; s < MAX_STREAM; s++) begin
       block_state[s] = STATE_WAITING;
+      first_residual_edge[s] = -1;
       first_level_edge[s] = -1;
       last_level_edge[s] = -1;
       sent_edge[s] = -1;
@@ -523,8 +533,8 @@ module clary_fdu_tb;
     pt_in_valid = 1'(noise());
     for (int w = 0; w < 16; w++) pt_in_data[32 * w +: 32] = noise();
     pt_history[0] = {pt_in_valid, pt_in_data};
-    $display("test %s: %0d blocks of %0d candidates from %0d file(s), first tests/cases/%s.memh, clk %0.3f ns",
-             test_name, stream_total, lanes, file_count, file_names[0], period_ns);
+    $display("test %s: %0d blocks of %0d candidates from %0d file(s), first %s/%s.memh, clk %0.3f ns",
+             test_name, stream_total, LANES, file_count, case_folder, file_names[0], period_ns);
   end
 
   // clocks
@@ -771,7 +781,7 @@ module clary_fdu_tb;
   endfunction
 
   function automatic bit reset_placed();
-    int last = 8 * lanes - 1;
+    int last = RESIDUAL_BEATS - 1;
     case (reset_event)
       0: return res_beat != 0;
       1: return ctx_job >= 0 && ctx_beat != 0;
@@ -960,7 +970,7 @@ module clary_fdu_tb;
 
   // rewrite trials come in threes: block B reads slot s, C takes a new snapshot of s, and D
   // takes another slot, whose snapshot follows the new one at once. B starts on an empty
-  // datapath, so that its read falls on a known edge after its last residual beat. The even
+  // datapath, so that its read falls on a known edge after its first residual beat. The even
   // trials rewrite s while B reads it, the odd ones just after. C starts as soon as the first
   // beat of its snapshot has moved, so that its read must wait for the rest. Some rewrites
   // send a beat every few cycles, and some pause after the first beat and then stream while
@@ -975,7 +985,8 @@ module clary_fdu_tb;
   endfunction
 
   function automatic int rewrite_edge(input int stream);
-    return sent_edge[stream - 1] < 0 ? -1 : sent_edge[stream - 1] + REWRITE_DELAYS[rewrite_trial(stream)];
+    return first_residual_edge[stream - 1] < 0 ? -1
+           : first_residual_edge[stream - 1] + REWRITE_READ_CYCLES + REWRITE_DELAYS[rewrite_trial(stream)];
   endfunction
 
   // the last blocks before a switch also wait until the next table is in the ring, so
@@ -1010,7 +1021,7 @@ module clary_fdu_tb;
     res_mvbits = beat % 8 == 0 ? header[4 + 8 * cand +: 8] : 8'(noise());
     res_slot = beat == 0 ? header[2:0] : 3'(noise());
     res_first = beat == 0;
-    res_last = beat == 8 * lanes - 1;
+    res_last = beat == RESIDUAL_BEATS - 1;
     res_pending = 1'b1;
   endtask
 
@@ -1195,7 +1206,7 @@ module clary_fdu_tb;
 
     header = header_of(out_block);
     base = record_base(out_block);
-    expected = vec[base + 17 + 8 * lanes + out_beat][63:0];
+    expected = vec[base + 17 + RESIDUAL_BEATS + out_beat][63:0];
     if (lvl_data !== expected || lvl_cand !== header[37:36] || lvl_last !== (out_beat == 15))
       fail($sformatf("block %0d (%s block %0d) beat %0d: data %h cand %0d last %b, expected %h cand %0d last %b",
                      out_block, file_names[file_of(out_block)],
@@ -1238,9 +1249,12 @@ module clary_fdu_tb;
     end
     if (res_beat == 0) begin
       res_free_start = 1'b0;
-      if (!res_discard) block_state[res_block] = STATE_SENDING;
+      if (!res_discard) begin
+        block_state[res_block] = STATE_SENDING;
+        first_residual_edge[res_block] = n;
+      end
     end
-    if (res_beat == 8 * lanes - 1) begin
+    if (res_beat == RESIDUAL_BEATS - 1) begin
       if (!res_discard) begin
         block_state[res_block] = STATE_SENT;
         sent_edge[res_block] = n;
