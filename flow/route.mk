@@ -112,6 +112,11 @@ $(FLOW_DIR)/reports/worst_%.rpt: $(FLOW_DIR)/final.odb scripts/worst_paths.tcl c
 $(FLOW_DIR)/reports/hold_buffers_final.rpt: $(FLOW_DIR)/final.odb scripts/hold_classes.tcl constraints/func.sdc
 	$(call run,hold_classes,$(PNR) scripts/hold_classes.tcl)
 
-path-report: $(PATH_REPORTS) $(FLOW_DIR)/reports/hold_buffers_final.rpt
+# the classes of path that grow with the lane count
+$(FLOW_DIR)/reports/risk_paths.rpt: $(FLOW_DIR)/final.odb scripts/risk_paths.tcl constraints/func.sdc
+	$(call run,risk_paths,$(PNR) scripts/risk_paths.tcl)
+
+path-report: $(PATH_REPORTS) $(FLOW_DIR)/reports/hold_buffers_final.rpt $(FLOW_DIR)/reports/risk_paths.rpt
 	python3 scripts/worst_paths.py $(PATH_REPORTS) | tee $(FLOW_DIR)/reports/worst_paths.txt
 	@cat $(FLOW_DIR)/reports/hold_buffers_final.rpt
+	@cat $(FLOW_DIR)/reports/risk_paths.rpt
