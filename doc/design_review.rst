@@ -230,3 +230,107 @@ to fail on a broken copy of the RTL or on the mutant it answers.
        first beat. A watchdog fails the run when no level beat moves for
        20,000 cycles while a whole block is waiting.
      - bench run ``core_reset`` (reset 7)
+
+Four-lane derivative
+--------------------
+
+The four-lane derivative changes the architecture, so its section of the
+plan was reviewed in the same way, against the specification and that
+section alone. D1 to D3 were found before the derivative was built, and
+D4 to D8 by a review of the derivative as planned. Each case was then run
+on the derivative (runs R17 and R19).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - high (as raised)
+     - The locked cell count is a ceiling of 104,000 that the size check
+       allows to grow by half, so a four-lane block of 82,082 cells, 1.6
+       times the specification's 52,000, would not be seen.
+     - None. The specification's count is an estimate, and the ceiling is
+       twice it, because synthesis settings alone move the count by half.
+       The function is neither cut nor padded, and the plan now gives the
+       measured count.
+     - first four-lane synthesis: 80,596 cells against the plan's estimate
+       of about 84,000 (R17)
+   * - D2
+     - medium
+     - The plan's outline of 262 x 133 um was scaled from the release's
+       sides and gives about 54% at the start, outside 51% to 53%, and the
+       derivative's limits have no outline goal that would see it.
+     - The outline follows from the first synthesis by the floorplan
+       script's rule: 258.17 x 132.84 um (34,296 um2). The goal for the
+       limits is 33,500 to 34,800 um2.
+     - floorplan check on the derivative: 51.8% at the start, ratio 1.94
+       (R17)
+   * - D3
+     - medium
+     - With two 16-word halves in each coefficient memory, block b+2's DC
+       word would be written before block b's is read, because at four
+       lanes lane 0 holds its region for 128 cycles plus the
+       write-to-read delay.
+     - Three regions in rotation, as the RTL already had. Assertions fail
+       any coefficient write into a region that a lane reads, is about to
+       start, or holds for a queued block.
+     - assertions (commit 7cb6eb5), which fire on a copy with two regions
+       at both lane counts; four-lane workload: 64 cycles a block, and
+       the transform never waits for a region
+   * - D4
+     - medium
+     - Busy on every cycle, the transform has no spare slot. If a
+       candidate's column pass had to wait for its own last row result,
+       a row latency of two cycles would cost one slot at every candidate
+       boundary, 68 cycles a block.
+     - None in the design. The column pass of a candidate runs interleaved
+       with the row pass of the next, so a row result has eight slots to
+       reach the transpose buffer. The plan states this.
+     - four-lane workload: blocks 64.0 cycles apart over 95 blocks, with
+       no idle transform cycle before the input ends (R19)
+   * - D5
+     - medium
+     - A regfile macro is 8.36 um wide and the M9 straps alternate every
+       5 um, so four equal lanes could put a memory where no whole VDD or
+       VSS strap lies over it, which the drop report rejected at three
+       lanes.
+     - None yet. Every memory of the derivative is crossed by a VDD and a
+       VSS strap, as at three lanes, but seven of the nine (four of seven
+       at three lanes) carry only part of a VDD strap, and with equal lanes
+       no single strap offset gives every memory a whole one. The memories must move to the strap pitch, or
+       the straps to them, before the level is closed.
+     - static drop of the derivative: VDD 1.92% (12.1 mV of 12.6 mV) at
+       the clock buffer of the lane 3 coefficient memory, which passes with
+       0.5 mV to spare (R17)
+   * - D6
+     - low
+     - Figures carried over from the three-lane die: the pass-through
+       stages are about 250 um apart, not 220, and the broadcast reaches
+       lane entries up to about 130 um from the rate unit.
+     - The plan's timing table and derivative section give the four-lane
+       figures. The stages and the lane entry registers absorb the
+       distance.
+     - placed timing at SS: +35.2 ps worst (R17); final setup +24.0 ps at
+       SS in the router's extraction
+   * - D7
+     - low
+     - All signal pins of both macro types are on one edge in M4, so
+       "pins facing the lane" cannot mean north or south without a turn by
+       90 degrees, which would stand the M4 supply bars upright.
+     - The plan says that the macros are mirrored, never turned, with the
+       pins on the west or east side facing the middle of their own lane
+       and the channel beside them.
+     - floorplan check: orientation, pin side and channel of all nine
+       macros (R17)
+   * - D8
+     - low
+     - The plan's "about 84,000" cells was not derived, and a count of
+       80,660 would give 50.6% at the plan's outline, outside 52% +-1%.
+     - The outline is derived from the first synthesis before any
+       floorplan run (see D2).
+     - floorplan check at 51.8% (R17)
