@@ -9,9 +9,11 @@ LEVEL ?= clary_fdu
 ifeq ($(LEVEL),clary_fdu)
 BUILD := build
 DEFINES :=
+PICTURE := layout
 else ifeq ($(LEVEL),clary_fdu_l4)
 BUILD := build/l4
 DEFINES := CLARY_FDU_LANES=4
+PICTURE := layout_l4
 else
 $(error LEVEL is clary_fdu or clary_fdu_l4)
 endif
@@ -139,8 +141,8 @@ final-picture: $(FLOW_DIR)/reports/final.png $(FLOW_DIR)/reports/final_units.png
 
 # the README's pictures, committed
 readme-picture: $(FLOW_DIR)/reports/final_units.png $(FLOW_DIR)/reports/final.png
-	magick $(FLOW_DIR)/reports/final_units.png -colors 256 PNG8:doc/layout.png
-	magick $(FLOW_DIR)/reports/final.png -resize 800x -colors 256 PNG8:doc/layout_routed.png
+	magick $(FLOW_DIR)/reports/final_units.png -colors 256 PNG8:doc/$(PICTURE).png
+	magick $(FLOW_DIR)/reports/final.png -resize 800x -colors 256 PNG8:doc/$(PICTURE)_routed.png
 
 # equivalence of the placed netlist with the RTL
 $(LEC_DIR)/inputs.sha256: $(FLOW_DIR)/4_place.odb FORCE
