@@ -10,6 +10,9 @@ lvl_last and lvl_cand) the four-state reset check called for. Every later
 RTL change must cite the report, review finding or failing test that calls
 for it. The changes of commits c62e877 and 2f28905 answer review findings
 R15, R16, R17 and R19, each with the bench run that failed before them.
+Later commits add the define ``CLARY_FDU_LANES`` for the lane count and
+assertions that synthesis ignores (review finding D3). The three-lane
+netlist stays byte-identical to release 1.0's.
 
 === ============================ ============ ========= ========= ======== =========== ====== ========= ===================================
 Run Design                       Stage        WNS (ps)  TNS (ps)  Hold     Overflow    DRC    Area      Outcome
@@ -48,6 +51,13 @@ R14 layout of R13, seeds 2 and 3 sign-off     n/a       n/a       n/a      n/a  
 R15 release 1.0, commit 7f2f019  sign-off,    +21.2     0         +3.9     0           0      56.6%     SIGNOFF PASS at release
                                  hand-off,                                                              (r15_release)
                                  release
-R16 surviving mutants against    equivalence  n/a       n/a       n/a      n/a         n/a    n/a       2 proved equal, 6 undecided
+R16 surviving mutants against    equivalence  n/a       n/a       n/a      n/a         n/a    n/a       4 proved equal, 9 undecided
     the RTL                                                                                             (r16_mutant_proofs)
+R17 four lanes, first full pass, sign-off     +30.5     0         +2.0     0           0      34,296    function, power and drop
+    commit 38fb784                                                                            um2 die   failed or unjudged
+                                                                                                        (r17_derivative_first_pass)
+R18 placement guided to the plan global route +10.7,    0         +5.1,    729, 703    n/a    n/a       +21% and +18% wire, placement
+    on both levels                            +10.9               +4.6     edges                        stays free (r18_unit_guides)
+R19 release kept: three lanes,   sign-off     +21.2     0         +3.9     0           0      56.6%     SIGNOFF PASS, record
+    clean checkout of a4dfeaf                                                                           equal to R15 (r19_release_kept)
 === ============================ ============ ========= ========= ======== =========== ====== ========= ===================================
