@@ -43,8 +43,11 @@ module clary_fdu_tb;
   // slot for each row. Delays count from that read, and the lock is off 41 cycles after it
   localparam int REWRITE_READ_CYCLES = 16 * LANES + 27;
   localparam int REWRITE_DELAYS [REWRITE_TRIALS] = '{0, 48, 4, 48, 10, 48, 16, 48, 22, 48, 0, 48, 1, 48, 2, 48};
-  localparam int REWRITE_PAUSES [REWRITE_TRIALS] = '{0, 20, 0, 30, 0, 90, 0, 60, 0, 90, 90, 40, 0, 20, 90, 90};
-  localparam int REWRITE_GAPS [REWRITE_TRIALS] = '{0, 20, 0, 30, 0, 0, 0, 60, 0, 0, 0, 40, 0, 20, 0, 0};
+  // The slow uploads must still be short of their fifth word when the read locks the slot, so
+  // their beats are spaced 20 cycles at three lanes and 24 at four.
+  localparam int REWRITE_SLOW = 4 * LANES + 8;
+  localparam int REWRITE_PAUSES [REWRITE_TRIALS] = '{0, REWRITE_SLOW, 0, 30, 0, 90, 0, 60, 0, 90, 90, 40, 0, REWRITE_SLOW, 90, 90};
+  localparam int REWRITE_GAPS [REWRITE_TRIALS] = '{0, REWRITE_SLOW, 0, 30, 0, 0, 0, 60, 0, 0, 0, 40, 0, REWRITE_SLOW, 0, 0};
   localparam int STRAY_RESIDUAL_BEATS = 5;
   localparam int STRAY_SNAPSHOT_BEATS = 6;
 
