@@ -11,7 +11,7 @@ the design as it then stood (RTL of commit cf15243) and again after the
 fix. R14 and R18 passed there, and the plan's text was made to say what
 the design already did. The other four failed and were fixed in the RTL.
 
-R20 to R22 are faults of the testbench, found while the mutants that
+R20 to R23 are faults of the testbench, found while the mutants that
 survived the sign-off draws were answered with better tests. In each case
 the RTL was right and the bench did not show it. Each new check was seen
 to fail on a broken copy of the RTL or on the mutant it answers.
@@ -230,6 +230,18 @@ to fail on a broken copy of the RTL or on the mutant it answers.
        first beat. A watchdog fails the run when no level beat moves for
        20,000 cycles while a whole block is waiting.
      - bench run ``core_reset`` (reset 7)
+   * - R23
+     - low
+     - At four lanes the snapshot read of a block starts 16 cycles later
+       than at three, and the two slow rewrite trials, with snapshot beats
+       20 cycles apart, had written the fifth word of the slot before the
+       read locked it. A design that starts a table build on a part-written
+       slot passed at four lanes, though it failed at three.
+     - The slow trials space their beats 4 LANES + 8 cycles apart, 20 at
+       three lanes and 24 at four, so that the lock comes before the fifth
+       word at either lane count.
+     - bench run ``reuse`` at four lanes, which now fails the second
+       draw's mutant 2 (R17)
 
 Four-lane derivative
 --------------------

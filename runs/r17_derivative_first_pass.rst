@@ -147,8 +147,24 @@ blocks and writes no level word, 102 (pair 3 of the transform's staging
 loads in a held cycle) loads what the next edge would, and 110 (lane 2
 ``g_valid`` after reset) writes one word into a half that the next block
 rewrites before it is read. A probe counted 239 early loads of pair 3 over
-the twelve runs, none while the pair held data to drain. No second mutant
-draw was run at four lanes.
+the twelve runs, none while the pair held data to drain.
+
+A second draw (``--only mutants --seed 2``) first caught 27 of 30 and 19 of
+20. Its survivor 2, a slot flag of the snapshot store stuck at 1, lets a
+table build start on a slot that is still being written. It changed the
+ports in run ``reuse``, but the bench checks only level data there, and at
+four lanes the two slow rewrite trials had written the slot's fifth word
+before the read locked it. Those trials now space their beats by the lane
+count (review row R23, commit 514efe2), and the draw catches 28 of 30 and
+19 of 20, with the default draw unchanged at 28 of 30 and 18 of 20 and
+coverage at 99.3% and 98.9%. The three-lane runs give the same output as
+before. The three survivors left cannot reach a port. Mutant 19 sets bit 7
+of a context byte, which the rate unit drops. Mutant 24 inverts bit 28 of a
+43-bit difference that is only compared with zero, which reads bit 42. Mutant
+108 lets lane 0's ``t_half`` follow ``i_half`` while ``t_valid`` is low, and
+every later copy of it is read only while its valid bit is set. A
+simulation that compared all ports of each mutant with the RTL in every
+cycle of the twelve runs found no difference for these three.
 
 The VDD drop passes with 0.5 mV to spare. Its worst cell is the clock
 buffer of the lane 3 coefficient memory at (236.4, 104.5). Only part of a

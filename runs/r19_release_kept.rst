@@ -34,8 +34,9 @@ held every figure to R15's row of ``runs/signoff.csv``::
 
 Every figure equals R15's: setup +21.2 ps at SS, hold +3.9 ps at FF, VDD
 1.50%, 67,214 synthesised cells, 29,089 um2 of die, 77.7 mW. Later commits
-change documents, runs, pictures and the path report only, and CI ran on commit
-3e277fc (11 steps passed, none failed, in 22 minutes beside this run).
+change documents, runs, pictures, the path report, and the spacing of two
+bench trials at four lanes only, which gives every three-lane run the same
+output (commit 514efe2).
 
 Not checked here: ``make handoff`` and the release bars, which R15 ran on
 the same layout.
