@@ -88,3 +88,9 @@ max = 64.0
 figure = "stall_excess_blocks"
 value = "bench_stall_lost_blocks - bench_stall_cycles / 64.0"
 max = 0.0
+
+# outline at 52% starting utilisation of the four-lane synthesis, about 51% to 53%
+[[goal]]
+figure = "die_area_um2"
+min = 33500.0
+max = 34800.0
