@@ -4,7 +4,13 @@ SHELL := /bin/bash
 
 TOP := clary_fdu
 
-# sign-off levels: the three-lane release and the four-lane derivative, each with its own build folder
+# sign-off levels: the three-lane release and the four-lane derivative, each with its own build folder;
+# make signoff without LEVEL signs off both
+ifeq ($(origin LEVEL),undefined)
+SIGNOFF_LEVELS := clary_fdu clary_fdu_l4
+else
+SIGNOFF_LEVELS := $(LEVEL)
+endif
 LEVEL ?= clary_fdu
 ifeq ($(LEVEL),clary_fdu)
 BUILD := build
@@ -190,6 +196,7 @@ check-guards: $(FLOW_DIR)/2_floorplan.odb
 	$(call guard,unconstrained,FLOW_SDC=tests/cases/unconstrained.sdc,floorplan,check_setup found)
 	$(call guard,macro_overlap,FLOW_FAULT_MACROS=tests/cases/macro_overlap.tcl,floorplan,floorplan: .*\(leaves the core\|keep-out\))
 	$(call guard,open_supply,FLOW_FAULT_GRID=tests/cases/open_supply.tcl,pdn,power grid:,$(FLOW_DIR)/2_floorplan.odb)
+	$(call guard,memory_off_straps,FLOW_FAULT_GRID=tests/cases/memory_off_straps.tcl,pdn,has no whole VDD strap,$(FLOW_DIR)/2_floorplan.odb)
 
 # landing checks, as CI runs them
 ci:
@@ -198,7 +205,23 @@ ci:
 # the whole build to GDS, the project's own checks, the proof of the final netlist and the sign-off command
 SIGNOFF_CORES ?= 6
 SIGNOFF_FLAGS ?=
+.PHONY: signoff-level
+ifeq ($(words $(SIGNOFF_LEVELS)),1)
+signoff: signoff-level
+else
+# the levels run side by side, each with its log, and the target fails when either fails
 signoff:
+	@mkdir -p build
+	@pids=""; for level in $(SIGNOFF_LEVELS); do \
+	  ( $(MAKE) --no-print-directory signoff-level LEVEL=$$level 2>&1 | tee build/signoff_$$level.log \
+	    | sed -u "s/^/$$level: /" ) & pids="$$pids $$!"; done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  echo "$$level: $$(grep -E '^SIGNOFF (PASS|FAIL|OPEN|PARTIAL|ERROR)' build/signoff_$$level.log | tail -1)"; done; \
+	exit $$status
+endif
+
+signoff-level:
 	$(MAKE) gds views final-timing clock-report path-report
 	status=0; \
 	$(MAKE) own-checks || status=1; \

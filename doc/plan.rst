@@ -544,8 +544,16 @@ the slow corner, with 1.2 mW for each 64x64 macro and 1.5 mW for the
 Each memory draws about 11 mA at SS with its own power and the figure
 above, more than the cell rows near it, so the drop report called for lower
 straps there. Every memory gets M5 straps across its M4 supply bars and
-M8 bars joined to the M9 straps above it, and the M9 straps run at a 10 um
-pitch placed so that a VDD and a VSS strap cross every memory. The via
+M8 bars joined to the M9 straps above it. The M9 straps are 1.6 um wide
+and alternate between VDD and VSS every 5 um, so a 64x64 macro (8.36 um
+wide) holds two whole neighbouring straps, one of each net, only where its
+west edge lies within 1.76 um below a strap edge. The floorplan therefore
+moves each memory from its planned x to the nearest position where it is
+centred on two straps (0.88 um to spare on each side), towards its lane
+where it hugs a lane edge, and the power grid stage lists the whole straps
+over every memory and stops if a rail has none. The rule serves any lane
+count with one strap pattern, which a strap offset chosen for the memories
+could not do at four lanes, and moves no memory by more than 2.5 um. The via
 stacks keep to four columns or rows at a 114 nm cut pitch, because wider
 stacks break the M6 and M7 width rules and the V6 spacing rule.
 

@@ -136,8 +136,23 @@ foreach inst $macros {
 }
 set lane_pitch [expr {($lane_x1 - $lane_x0) / $lanes}]
 
+# Each memory lies under two whole neighbouring M9 straps, one of each net, with equal margins: the
+# straps are centred at x0 + offset + k * pitch / 2 and alternate between the nets, so a memory is
+# moved from its planned x to the nearest such position, towards its lane where it hugs a lane edge.
+# A narrow memory (8.36 um) otherwise catches only part of a VDD strap at most positions.
+proc on_straps {x width toward} {
+  set step [expr {$::strap_m9_pitch / 2.0}]
+  set margin [expr {($width - $step - $::strap_m9_width) / 2.0}]
+  if {$margin < 0} { error "floorplan: a memory $width um wide cannot hold two whole M9 straps" }
+  set first [expr {$::x0 + $::strap_m9_offset - $::strap_m9_width / 2.0 - $margin}]
+  set k [expr {($x - $first) / $step}]
+  set k [dict get [list east [expr {ceil($k)}] west [expr {floor($k)}] either [expr {round($k)}]] $toward]
+  return [expr {$first + $k * $step}]
+}
+
 # memories keep their pins on a side edge, turned towards the logic of their own lane
-proc place_memory {inst row pins x} {
+proc place_memory {inst row pins x toward} {
+  set x [on_straps $x [um [[$inst getMaster] getWidth]] $toward]
   $inst setOrient [dict get {north,W MX north,E R180 south,W R0 south,E MY} $row,$pins]
   $inst setLocation 0 0
   set box [$inst getBBox]
@@ -169,18 +184,18 @@ foreach inst $macros {
     set lane_centre [expr {$lane_left + $lane_pitch / 2}]
     if {[string match *u_coef_mem* $name]} {
       if {$lane < $middle} {
-        place_memory $inst north E [expr {$lane_left + 1.0}]
+        place_memory $inst north E [expr {$lane_left + 1.0}] east
       } elseif {$lane > $middle} {
         if {$lane == $lanes - 1} { set coef_east $inst }
-        place_memory $inst north W [expr {$lane_left + $lane_pitch - 1.0 - $width}]
+        place_memory $inst north W [expr {$lane_left + $lane_pitch - 1.0 - $width}] west
       } else {
-        place_memory $inst north W $lane_centre
+        place_memory $inst north W $lane_centre either
       }
     } elseif {[string match *u_level_mem* $name]} {
       if {$lane < $middle} {
-        place_memory $inst south E [expr {$lane_centre - $width}]
+        place_memory $inst south E [expr {$lane_centre - $width}] either
       } else {
-        place_memory $inst south W $lane_centre
+        place_memory $inst south W $lane_centre either
       }
     } else {
       error "floorplan: no place for macro $name"
@@ -194,7 +209,7 @@ foreach inst $macros {
 if {$snapshot eq ""} { error "floorplan: snapshot memory not found" }
 set width [um [[$snapshot getMaster] getWidth]]
 set snapshot_x [expr {[um [[$coef_east getBBox] xMin]] - $macro_channel - 1.0 - $width}]
-place_memory $snapshot north W $snapshot_x
+place_memory $snapshot north W $snapshot_x west
 
 # every memory pin on an M4 track and an M5 track
 foreach inst $macros {

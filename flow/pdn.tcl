@@ -24,8 +24,7 @@ add_pdn_stripe -grid core -layer M8 -width $strap_m8_width -pitch [expr {2 * $st
   -offset [expr {($strap_m8_first_row + 0.5) * $row_height}] \
   -spacing [expr {($strap_m8_rows - 1) * $row_height - $strap_m8_width}]
 
-# the offset puts a whole M9 strap of each net over every memory, and keeps strap edges out of the
-# narrow channel beside the lane 2 coefficient memory, which pdngen could not repair
+# the floorplan centres every memory on two neighbouring straps of this pattern
 add_pdn_stripe -grid core -layer M9 -width $strap_m9_width -pitch $strap_m9_pitch \
   -offset $strap_m9_offset -spacing [expr {$strap_m9_pitch / 2 - $strap_m9_width}]
 add_pdn_connect -grid core -layers {M1 M2}
@@ -52,6 +51,43 @@ add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_
 add_pdn_connect -grid memories -layers {M8 M9} -cut_pitch $stack_cut_pitch
 pdngen
 fault_hook GRID
+
+# every memory lies under a whole M9 strap of each net, which the floorplan's placement rule gives
+set um_dbu [expr {double([$block getDbUnitsPerMicron])}]
+set m9_straps {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        lappend m9_straps [list $net [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+set strapless 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set mbox [$inst getBBox]
+  set found {}
+  foreach net {VDD VSS} {
+    set whole {}
+    foreach strap $m9_straps {
+      lassign $strap strap_net sx0 sy0 sx1 sy1
+      if {$strap_net eq $net && $sx0 >= [$mbox xMin] && $sx1 <= [$mbox xMax] &&
+          $sy0 <= [$mbox yMin] && $sy1 >= [$mbox yMax]} {
+        lappend whole [format "%.3f-%.3f" [expr {$sx0 / $um_dbu}] [expr {$sx1 / $um_dbu}]]
+      }
+    }
+    if {![llength $whole]} {
+      puts "power grid: [$inst getName] has no whole $net strap over it"
+      incr strapless
+    }
+    lappend found "$net [join $whole ,]"
+  }
+  puts [format "power grid: %s x %.3f-%.3f, whole M9 straps: %s" [$inst getName] \
+    [expr {[$mbox xMin] / $um_dbu}] [expr {[$mbox xMax] / $um_dbu}] [join $found "; "]]
+}
+if {$strapless} { error "power grid: $strapless memory rails have no whole M9 strap over the memory" }
 
 # every supply pin on its net, and each net whole
 foreach net {VDD VSS} {
