@@ -8,6 +8,13 @@ HANDOFF_SOURCES := $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final
   $(FLOW_DIR)/final.gds $(HANDOFF_LEF) $(foreach corner,$(HANDOFF_CORNERS),$(FLOW_DIR)/views/$(TOP)_$(corner).lib)
 HANDOFF_CHECK := python3 scripts/handoff.py
 HANDOFF_SESSION = --tool "$(PNR)" --work $(HANDOFF_WORK)
+# the level's lane count, from its define or else the RTL default
+HANDOFF_LANES := $(or $(patsubst CLARY_FDU_LANES=%,%,$(filter CLARY_FDU_LANES=%,$(DEFINES))),\
+  $(shell sed -n 's/^.define CLARY_FDU_LANES \([0-9][0-9]*\).*/\1/p' rtl/$(TOP).sv))
+HANDOFF_OTHER_LANES := $(if $(filter 3,$(HANDOFF_LANES)),4,3)
+HANDOFF_OTHER_LEVEL := $(if $(filter clary_fdu,$(LEVEL)),clary_fdu_l4,clary_fdu)
+# the make commands that the manifest names, with the level where it is not the default
+HANDOFF_LEVEL_FLAG := $(if $(filter-out clary_fdu,$(LEVEL)), LEVEL=$(LEVEL))
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,$(TOP).gds $(TOP).lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib) \
   $(TOP).v $(TOP).spef $(foreach mode,$(HANDOFF_MODES),$(TOP)_$(mode).sdc) scan_chains.csv)
 
@@ -26,7 +33,7 @@ endef
 # layout stops the hand-off instead of starting the flow again.
 $(HANDOFF_WORK)/inputs.sha256: FORCE
 	@missing=0; for file in $(HANDOFF_SOURCES); do \
-	  if [ ! -s $$file ]; then echo "handoff: $$file is missing, make signoff writes it"; missing=1; fi; done; \
+	  if [ ! -s $$file ]; then echo "handoff: $$file is missing, make signoff$(HANDOFF_LEVEL_FLAG) writes it"; missing=1; fi; done; \
 	  exit $$missing
 	$(call stamp,$(HANDOFF_SOURCES),$(PNR) $(KLAYOUT_PYTHON))
 
@@ -69,22 +76,26 @@ $(HANDOFF_DIR)/$(TOP)_%.sdc: $(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_DIR)/$(TOP).v 
 	  --netlist $(HANDOFF_DIR)/$(TOP).v --spef $(HANDOFF_DIR)/$(TOP).spef \
 	  --source-table $(HANDOFF_WORK)/$*_ports_source.txt | tee $(HANDOFF_WORK)/sdc_$*.txt
 
+# lanes of the hand-off netlist, so that a layout of the other level is not handed off as this one
+$(HANDOFF_WORK)/level.txt: $(HANDOFF_DIR)/$(TOP).v scripts/handoff.py scripts/check_scan.py
+	$(HANDOFF_CHECK) level --netlist $< --lanes $(HANDOFF_LANES) --level $(LEVEL) | tee $@
+
 # scan chains as the shift check traces them
 $(HANDOFF_DIR)/scan_chains.csv: $(HANDOFF_DIR)/$(TOP).v scripts/handoff_scan.py scripts/check_scan.py
 	python3 scripts/handoff_scan.py --netlist $< --out $@ | tee $(HANDOFF_WORK)/scan.txt
 
-$(HANDOFF_DIR)/MANIFEST.csv: $(HANDOFF_VIEWS)
+$(HANDOFF_DIR)/MANIFEST.csv: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/level.txt
 	$(HANDOFF_CHECK) manifest --dir $(HANDOFF_DIR) --out $@ --skip $(notdir $(HANDOFF_WORK)) \
-	  --entry $(TOP).gds "scripts/gds_merge.py (make gds)" all all \
-	  --entry $(TOP).lef "flow/final.tcl, write_abstract_lef (make final)" all all \
-	  $(foreach corner,$(HANDOFF_CORNERS),--entry $(TOP)_$(corner).lib "flow/final.tcl, write_timing_model (make views)" $(corner) func) \
-	  --entry $(TOP).v "flow/final.tcl, write_verilog (make final)" all all \
-	  --entry $(TOP).spef "flow/final.tcl, extract_parasitics with rcx_patterns.rules (make final)" "SS, TT and FF" all \
-	  $(foreach mode,$(HANDOFF_MODES),--entry $(TOP)_$(mode).sdc "flow/handoff_timing.tcl, write_sdc (make handoff)" "SS and FF" $(mode) \
-	    --entry timing/$(mode)_summary.rpt "flow/handoff_timing.tcl, report_checks (make handoff)" "SS and FF" $(mode) \
+	  --entry $(TOP).gds "scripts/gds_merge.py (make gds$(HANDOFF_LEVEL_FLAG))" all all \
+	  --entry $(TOP).lef "flow/final.tcl, write_abstract_lef (make final$(HANDOFF_LEVEL_FLAG))" all all \
+	  $(foreach corner,$(HANDOFF_CORNERS),--entry $(TOP)_$(corner).lib "flow/final.tcl, write_timing_model (make views$(HANDOFF_LEVEL_FLAG))" $(corner) func) \
+	  --entry $(TOP).v "flow/final.tcl, write_verilog (make final$(HANDOFF_LEVEL_FLAG))" all all \
+	  --entry $(TOP).spef "flow/final.tcl, extract_parasitics with rcx_patterns.rules (make final$(HANDOFF_LEVEL_FLAG))" "SS, TT and FF" all \
+	  $(foreach mode,$(HANDOFF_MODES),--entry $(TOP)_$(mode).sdc "flow/handoff_timing.tcl, write_sdc (make handoff$(HANDOFF_LEVEL_FLAG))" "SS and FF" $(mode) \
+	    --entry timing/$(mode)_summary.rpt "flow/handoff_timing.tcl, report_checks (make handoff$(HANDOFF_LEVEL_FLAG))" "SS and FF" $(mode) \
 	    $(foreach corner,$(HANDOFF_CORNERS),$(foreach check,setup hold,\
-	      --entry timing/$(mode)_$(corner)_$(check).rpt "flow/handoff_timing.tcl, report_checks (make handoff)" $(corner) $(mode)))) \
-	  --entry scan_chains.csv "scripts/handoff_scan.py (make handoff)" all shift
+	      --entry timing/$(mode)_$(corner)_$(check).rpt "flow/handoff_timing.tcl, report_checks (make handoff$(HANDOFF_LEVEL_FLAG))" $(corner) $(mode)))) \
+	  --entry scan_chains.csv "scripts/handoff_scan.py (make handoff$(HANDOFF_LEVEL_FLAG))" all shift
 
 handoff: $(HANDOFF_DIR)/MANIFEST.csv
 
@@ -134,5 +145,7 @@ handoff-bad: $(HANDOFF_DIR)/$(TOP)_func.sdc
 	$(call handoff_bad,spef,$(HANDOFF_CHECK) sdc --tool "$(PNR)" --work $(HANDOFF_BAD)/spef --script flow/handoff_readback.tcl \
 	  --mode func --sdc $(HANDOFF_DIR)/$(TOP)_func.sdc --netlist $(HANDOFF_DIR)/$(TOP).v --spef $(HANDOFF_BAD)/truncated.spef \
 	  --source-table $(HANDOFF_WORK)/func_ports_source.txt,'did not load' 'truncated.spef')
+	$(call handoff_bad,level,$(HANDOFF_CHECK) level --netlist $(HANDOFF_DIR)/$(TOP).v --lanes $(HANDOFF_OTHER_LANES) \
+	  --level $(HANDOFF_OTHER_LEVEL),'the netlist has lanes' 'level $(HANDOFF_OTHER_LEVEL) has $(HANDOFF_OTHER_LANES)')
 	$(call handoff_bad,scan,python3 scripts/handoff_scan.py --netlist $(HANDOFF_BAD)/scan_cut.v --out $(HANDOFF_BAD)/scan.csv,\
 	  'FAIL chain 5:')

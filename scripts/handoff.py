@@ -10,6 +10,8 @@ import shlex
 import subprocess
 import sys
 
+from check_scan import NetlistError, read_netlist
+
 SIGNAL_TOP = 7
 STRAP_LAYER = "M8"
 SUPPLY_LAYER = "M9"
@@ -505,6 +507,29 @@ def check_sdc(args):
            problems)
 
 
+def check_level(args):
+    try:
+        cells, _, _ = read_netlist(args.netlist)
+    except NetlistError as error:
+        fail(f"netlist: {error}")
+    lanes = {}
+    macros = {}
+    for name, (cell_type, _) in cells.items():
+        match = re.match(r"u_lane\[(\d+)\]\.", name)
+        if match:
+            lanes[int(match.group(1))] = lanes.get(int(match.group(1)), 0) + 1
+        if "_ASAP7_" not in cell_type:
+            macros[cell_type] = macros.get(cell_type, 0) + 1
+    print(f"lanes: {len(lanes)} in the netlist, " +
+          ", ".join(f"u_lane[{lane}] {count} cells" for lane, count in sorted(lanes.items())))
+    print(f"macros: {sum(macros.values())}, " + ", ".join(f"{count} {name}" for name, count in sorted(macros.items())))
+    problems = []
+    if sorted(lanes) != list(range(args.lanes)):
+        problems.append(f"the netlist has lanes {', '.join(map(str, sorted(lanes))) or 'none'}, "
+                        f"level {args.level} has {args.lanes}")
+    finish(f"{os.path.basename(args.netlist)}: {args.lanes} lanes, as level {args.level}", problems)
+
+
 def write_manifest(args):
     listed = {}
     for path, made_by, corner, mode in args.entry:
@@ -570,6 +595,11 @@ def main():
     sdc.add_argument("--spef", required=True)
     sdc.add_argument("--source-table", required=True, help="port times under the source constraints")
 
+    level = commands.add_parser("level", help="lane count of the hand-off netlist against the level")
+    level.add_argument("--netlist", required=True)
+    level.add_argument("--lanes", type=int, required=True)
+    level.add_argument("--level", required=True)
+
     manifest = commands.add_parser("manifest", help="sums of the hand-off files")
     manifest.add_argument("--dir", required=True)
     manifest.add_argument("--out", required=True)
@@ -578,9 +608,11 @@ def main():
                           metavar=("FILE", "MADE_BY", "CORNER", "MODE"))
 
     args = parser.parse_args()
-    if args.command != "manifest" and not os.path.isfile(args.view if hasattr(args, "view") else args.sdc):
-        fail(f"missing view {getattr(args, 'view', None) or args.sdc}")
-    {"lef": check_lef, "liberty": check_liberty, "sdc": check_sdc, "manifest": write_manifest}[args.command](args)
+    view = getattr(args, "view", None) or getattr(args, "sdc", None) or getattr(args, "netlist", None)
+    if args.command != "manifest" and not os.path.isfile(view):
+        fail(f"missing view {view}")
+    {"lef": check_lef, "liberty": check_liberty, "sdc": check_sdc, "level": check_level,
+     "manifest": write_manifest}[args.command](args)
 
 
 if __name__ == "__main__":
