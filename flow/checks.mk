@@ -75,3 +75,49 @@ check-vt-bad:
 	  { cat $(CHECK_DIR)/bad/vt.log; echo "check-vt-bad: the share was not caught"; exit 1; }
 	@grep '^FAIL' $(CHECK_DIR)/bad/vt.log
 	@echo "check-vt-bad: the SLVT-heavy netlist fails as it should"
+
+# hold slack of the same ends in the router's extraction and in the sign-off's, one corner to a session
+EXTRACTION_DB ?= $(FLOW_DIR)/final.odb
+EXTRACTION_ROUTER_SPEF ?= $(FLOW_DIR)/final.spef
+EXTRACTION_SIGNOFF_DIR ?= build/signoff/$(LEVEL)/parasitics
+EXTRACTION_CORNERS ?= $(ROUTE_CORNERS)
+EXTRACTION_WINDOW ?= 30
+EXTRACTION_THREADS ?= 2
+EXTRACTION_DIR ?= $(CHECK_DIR)/extraction
+
+.PHONY: extraction-report extraction-report-bad
+
+# corner, output folder, sign-off SPEF, window in ps
+extraction_hold = env FLOW_RESULTS=$(2) EXTRACTION_CORNER=$(1) EXTRACTION_DB=$(EXTRACTION_DB) \
+  EXTRACTION_ROUTER_SPEF=$(EXTRACTION_ROUTER_SPEF) EXTRACTION_SIGNOFF_SPEF=$(3) EXTRACTION_WINDOW=$(4) \
+  EXTRACTION_THREADS=$(EXTRACTION_THREADS) $(PNR) scripts/extraction_hold.tcl
+
+extraction-report:
+	@mkdir -p $(EXTRACTION_DIR)
+	@for corner in $(EXTRACTION_CORNERS); do \
+	  if ! $(call extraction_hold,$$corner,$(EXTRACTION_DIR),$(EXTRACTION_SIGNOFF_DIR)/$$corner.spef,$(EXTRACTION_WINDOW)) \
+	      > $(EXTRACTION_DIR)/$$corner.log 2>&1; then \
+	    tail -5 $(EXTRACTION_DIR)/$$corner.log; echo "extraction-report: $$corner failed, see $(EXTRACTION_DIR)/$$corner.log"; exit 1; fi; \
+	  cat $(EXTRACTION_DIR)/reports/extraction_hold_$$corner.rpt; done
+
+# a missing sign-off SPEF, one cut short, one with a net renamed, and a window that leaves every class empty
+EXTRACTION_BAD_CORNER := $(firstword $(EXTRACTION_CORNERS))
+EXTRACTION_BAD_DIR := $(EXTRACTION_DIR)/bad
+define extraction_bad
+	@if $(call extraction_hold,$(EXTRACTION_BAD_CORNER),$(EXTRACTION_BAD_DIR),$(2),$(3)) \
+	    > $(EXTRACTION_BAD_DIR)/$(1).log 2>&1; then \
+	  echo "extraction-report-bad: $(1) passed"; exit 1; fi
+	@grep -q '$(4)' $(EXTRACTION_BAD_DIR)/$(1).log || \
+	  { tail -5 $(EXTRACTION_BAD_DIR)/$(1).log; echo "extraction-report-bad: $(1) failed otherwise"; exit 1; }
+	@echo "extraction-report-bad: $(1) stops the report"
+endef
+
+extraction-report-bad:
+	@mkdir -p $(EXTRACTION_BAD_DIR)
+	@head -c 50000000 $(EXTRACTION_SIGNOFF_DIR)/$(EXTRACTION_BAD_CORNER).spef > $(EXTRACTION_BAD_DIR)/cut.spef
+	@sed '0,/^\*[0-9][0-9]* /s//&renamed_/' $(EXTRACTION_SIGNOFF_DIR)/$(EXTRACTION_BAD_CORNER).spef > $(EXTRACTION_BAD_DIR)/renamed.spef
+	$(call extraction_bad,missing_spef,$(EXTRACTION_BAD_DIR)/missing.spef,$(EXTRACTION_WINDOW),extraction: cannot read)
+	$(call extraction_bad,cut_spef,$(EXTRACTION_BAD_DIR)/cut.spef,$(EXTRACTION_WINDOW),nets in $(EXTRACTION_ROUTER_SPEF) and)
+	$(call extraction_bad,renamed_net,$(EXTRACTION_BAD_DIR)/renamed.spef,$(EXTRACTION_WINDOW),warnings reading)
+	$(call extraction_bad,empty_window,$(EXTRACTION_SIGNOFF_DIR)/$(EXTRACTION_BAD_CORNER).spef,-1000,extraction: no hold end below)
+	@rm $(EXTRACTION_BAD_DIR)/cut.spef $(EXTRACTION_BAD_DIR)/renamed.spef

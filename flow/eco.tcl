@@ -10,15 +10,46 @@ set block [ord::get_db_block]
 extract_and_read $results/8_eco_before.spef
 report_stage 8_eco_before
 
+# Hold ends are judged by class against the margins of the settings, which allow for
+# sign-off's extraction reading less hold than the router's.
+set memory_masters [lsort -unique [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] isBlock] ? [[$inst getMaster] getName] : [continue]}
+}]]
+proc hold_margin_at {pin} {
+  global eco_hold_margins memory_masters
+  set name [get_full_name $pin]
+  if {[string first / $name] < 0} {
+    return [dict get $eco_hold_margins port]
+  }
+  if {[string match */SI $name]} {
+    return [dict get $eco_hold_margins scan]
+  }
+  set inst [get_cells -quiet -of_objects $pin]
+  if {$inst ne "" && [get_property $inst ref_name] in $memory_masters} {
+    return [dict get $eco_hold_margins memory]
+  }
+  return [dict get $eco_hold_margins data]
+}
+proc short_hold_ends {scene} {
+  global eco_hold_margins
+  set short {}
+  set widest [tcl::mathfunc::max {*}[dict values $eco_hold_margins]]
+  foreach end [find_timing_paths -path_delay min -scenes $scene -slack_max $widest \
+      -group_path_count 1000000 -endpoint_path_count 1] {
+    set pin [get_property $end endpoint]
+    if {[get_property $end slack] < [hold_margin_at $pin]} { lappend short $end }
+  }
+  return $short
+}
+
 proc failing_ends {} {
   global corners
   set count 0
   foreach corner $corners {
     set scene [string tolower $corner]
-    foreach side {max min} {
-      incr count [llength [find_timing_paths -path_delay $side -scenes $scene -slack_max 0 \
-        -group_path_count 1000000 -endpoint_path_count 1]]
-    }
+    incr count [llength [find_timing_paths -path_delay max -scenes $scene -slack_max 0 \
+      -group_path_count 1000000 -endpoint_path_count 1]]
+    incr count [llength [short_hold_ends $scene]]
     with_output_to_variable limits {
       report_check_types -scenes $scene -max_slew -max_capacitance -max_fanout -violators
     }
@@ -33,6 +64,7 @@ puts "eco: $failing failing ends and limits"
 if {$failing == 0} {
   file copy -force $results/7_route.odb $results/8_eco.odb
   file copy -force $results/8_eco_before.spef $results/8_eco.spef
+  report_stage 8_eco
 
   # a copy keeps the routed layout's date, which would make the stage run again
   file mtime $results/8_eco.odb [clock seconds]
@@ -60,19 +92,18 @@ set pins_before [net_pins]
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+repair_timing -hold -hold_margin [dict get $eco_hold_margins scan] {*}$hold_options
 
 # delay cells on long wires can break the slew limit at the slow corner
 repair_design -slew_margin $slew_margin
-repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+repair_timing -hold -hold_margin [dict get $eco_hold_margins scan] {*}$hold_options
 repair_design -slew_margin $slew_margin
 
-# Hold repair can leave a few ends in every round. Each gets a delay cell
-# at its pin where setup has room for it.
+# Hold repair can leave a few ends in every round, and memory and data pins have a wider margin
+# than it repairs to. Each such end gets a delay cell at its pin where setup has room for it.
 set mended {}
 foreach corner $corners {
-  foreach end [find_timing_paths -path_delay min -scenes [string tolower $corner] -slack_max 0 \
-      -group_path_count 10000 -endpoint_path_count 1] {
+  foreach end [short_hold_ends [string tolower $corner]] {
     set pin [get_property $end endpoint]
     set name [get_full_name $pin]
     if {[dict exists $mended $name] || [get_pins -quiet $pin] eq ""} continue

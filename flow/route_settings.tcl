@@ -21,6 +21,11 @@ set setup_margin 0
 set hold_margin 5
 set slew_margin 10
 set eco_hold_cell HB1xp67_ASAP7_75t_L
+
+# Sign-off's extraction reads up to 4.8 ps less hold at FF than the router's at memory and flop data
+# pins, 3.4 ps at scan inputs and 1.4 ps at output ports (run R21). The routed layout is repaired to
+# these margins, so that hold at sign-off keeps about 4 ps.
+set eco_hold_margins {memory 9 data 9 scan 7.5 port 5.5}
 set eco_hold_setup_room 50
 
 # further hold repair options, from the tool include
