@@ -346,3 +346,24 @@ on the derivative (runs R17 and R19).
      - The outline is derived from the first synthesis before any
        floorplan run (see D2).
      - floorplan check at 51.8% (R17)
+   * - D9
+     - medium
+     - Under the interface's ordering rules the transform never waits for a
+       coefficient region at four lanes (the plan's section Four-lane
+       derivative gives the cycle count), so no four-lane run reached the
+       wait. A copy of the RTL whose transform writes without a free region
+       passed all twelve four-lane runs, and no assertion fired. The wait
+       is still reached when a block's snapshot is late, a case in which
+       the interface has the block wait at the rate unit.
+     - None in the design. At four lanes the run ``reuse`` also loads the
+       vectors ``late``, with four trials in which a block's new snapshot
+       is held back after its first beat while three blocks of loaded
+       slots follow. The rest of the snapshot is sent only after the
+       residual link has stood still for 16 to 200 cycles, which a running
+       transform never allows, and the run fails if that does not happen
+       within 2,000 cycles.
+     - bench run ``reuse`` at four lanes: the transform waits 167, 215,
+       351 and 513 cycles. The copy without the wait fails on the D3
+       assertions, on the stand-still check with assertions off, and on
+       the late block's first level beat when its snapshot is released
+       regardless

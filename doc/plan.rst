@@ -615,12 +615,33 @@ which is the range of the outline goal for the derivative's limits.
 
 With four candidates the transform engine has no idle slot. The column pass
 of a candidate runs interleaved with the row pass of the next, so a row
-result has eight slots to reach the transpose buffer, and the three
-coefficient regions each free about 18 cycles before the transform claims
-them again. The four-lane workload shows blocks 64.0 cycles apart with the
-transform busy on every cycle, and assertions in the RTL fail any
-coefficient write into a region that a lane still reads or holds for a
-queued block.
+result has eight slots to reach the transpose buffer. The four-lane
+workload shows blocks 64.0 cycles apart with the transform busy on every
+cycle.
+
+The transform and the lanes now both take 64 cycles a block, which leaves
+the coefficient regions a fixed margin. The first column word of a block
+claims its region, and the region stays in use for 173 cycles: 65 until
+the last coefficients of the block are written, 44 while the rate unit
+builds its table, and 64 in the lanes. Before the transform claims the same
+region again it must write two more blocks, which takes at least 128 cycles
+after the block's last word, so the region is free 19 cycles before it is
+needed. The margin does not depend on the input timing, because the
+transform never takes a block in fewer than 64 cycles and the lanes start
+each block 44 cycles after its last coefficient write once its snapshot is
+complete. A low lvl_ready with a beat waiting holds the transform and the
+lanes on the same cycles, and the table build, which is not held, can only
+finish earlier. Under the interface's ordering rules the transform
+therefore never waits for a region at four lanes.
+
+A block whose snapshot is late is the exception. The interface lets such a
+block wait at the rate unit until its slot is complete, while the blocks
+behind it keep arriving. The late block and the next two then hold all
+three regions, and the transform must wait with the third block behind it.
+The bench run ``reuse`` sends four snapshots late at four lanes, and the
+transform waits for 167 to 513 cycles in each trial while every level
+still matches the model. Assertions in the RTL fail any coefficient write
+into a region that a lane still reads or holds for a queued block.
 
 The broadcast of the rate unit now reaches four lanes, whose entries lie up
 to about 130 um from the rate unit. Each lane registers the broadcast where

@@ -628,6 +628,34 @@ def make_rewrite(rng, lanes, trials):
     return case
 
 
+def make_late(rng, lanes, trials):
+    """Three blocks that load slots 5 to 7, then trials of five blocks: P reads slot s, L
+    takes a new snapshot of s that the bench sends late, and F1 to F3 read slots 5 to 7
+    again with their first snapshots, so that they need no upload. L shows any mix of
+    its snapshot with the one that P read."""
+    sets = [hevc_params(rng.randrange(22, 34), rng.randrange(100, 600), rng.randrange(0, 40))
+            for _ in range(8)]
+    case = Case(lanes, sets)
+    followers = {slot: random_snapshot(rng) for slot in (5, 6, 7)}
+
+    def plain_block(slot, snapshot):
+        residuals = [laplace_residual(rng, rng.choice([8, 16, 32, 64])) for _ in range(lanes)]
+        mvbits = [rng.randrange(256) for _ in range(lanes)]
+        case.add(slot, snapshot, residuals, mvbits)
+
+    for slot, snapshot in followers.items():
+        plain_block(slot, snapshot)
+    for trial in range(trials):
+        slot = trial % 5
+        old, new = far_snapshots(rng)
+        plain_block(slot, old)
+        residuals, mvbits = mix_sensitive(rng, lanes, sets[slot], new, old)
+        case.add(slot, new, residuals, mvbits)
+        for follower, snapshot in followers.items():
+            plain_block(follower, snapshot)
+    return case
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lanes", type=int, choices=[3, 4], default=3)
@@ -651,6 +679,9 @@ def main():
         "uncoded": make_uncoded(random.Random(8), args.lanes, 15, 6),
         "rewrite": make_rewrite(random.Random(9), args.lanes, 16),
     }
+    # the three-lane files stay as released, so the late snapshots start at four lanes
+    if args.lanes >= 4:
+        cases["late"] = make_late(random.Random(10), args.lanes, 4)
     for name, case in cases.items():
         case.write(os.path.join(args.out, name + ".memh"), command)
         winners = [record[5] for record in case.records]

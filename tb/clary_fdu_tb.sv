@@ -48,6 +48,14 @@ module clary_fdu_tb;
   localparam int REWRITE_SLOW = 4 * LANES + 8;
   localparam int REWRITE_PAUSES [REWRITE_TRIALS] = '{0, REWRITE_SLOW, 0, 30, 0, 90, 0, 60, 0, 90, 90, 40, 0, REWRITE_SLOW, 90, 90};
   localparam int REWRITE_GAPS [REWRITE_TRIALS] = '{0, REWRITE_SLOW, 0, 30, 0, 0, 0, 60, 0, 0, 0, 40, 0, REWRITE_SLOW, 0, 0};
+  localparam int LATE_TRIALS = 4;
+  localparam int LATE_LEAD_BLOCKS = 3;
+  localparam int LATE_TRIAL_BLOCKS = 5;
+  // a transform that runs leaves the residual link still for one cycle at most, so a
+  // longer stand-still with no held cycle is a wait for a coefficient region
+  localparam int LATE_STILL [LATE_TRIALS] = '{16, 64, 200, 16};
+  localparam int LATE_GAPS [LATE_TRIALS] = '{0, 0, 0, 24};
+  localparam int LATE_LIMIT = 2000;
   localparam int STRAY_RESIDUAL_BEATS = 5;
   localparam int STRAY_SNAPSHOT_BEATS = 6;
 
@@ -160,6 +168,7 @@ module clary_fdu_tb;
   bit    switch_holds = 1'b0;
   bit    nudge_first_switch = 1'b0;
   bit    rewrite_trials = 1'b0;
+  bit    late_trials = 1'b0;
   int unsigned ready_seed = 32'h1f2e3d4c;
   int unsigned gap_seed = 32'h5a6b7c8d;
   int unsigned noise_seed = 32'h0badcafe;
@@ -305,6 +314,17 @@ module clary_fdu_tb;
   // snapshot rewrites under a read
   int rewrite_first_edge [0:MAX_STREAM-1];
   int rewrites_done = 0;
+
+  // snapshots sent late, with blocks of other slots behind them
+  int late_first_edge [0:MAX_STREAM-1];
+  int late_job = -1;
+  bit late_held = 1'b0;
+  int late_armed_edge = 0;
+  int late_still = 0;
+  int late_longest = 0;
+  int late_beats = 0;
+  int late_done = 0;
+  int late_wait_max = 0;
 
   // beats of an abandoned transfer after a core reset
   int res_stray_left = 0;
@@ -460,6 +480,13 @@ module clary_fdu_tb;
         file_names[1] = "rewrite";
         file_count = 2;
         rewrite_trials = 1'b1;
+        // at three lanes the workload already makes the transform wait for a region, and
+        // this run stays as released, so the late snapshots come at four lanes only
+        if (LANES >= 4) begin
+          file_names[2] = "late";
+          file_count = 3;
+          late_trials = 1'b1;
+        end
       end
       "corner_cases": begin
         file_names[0] = "ties";
@@ -495,6 +522,8 @@ module clary_fdu_tb;
       table_bits[t] = '0;
     end
     for (int f = 0; f < file_count; f++) load_file(f, next_word);
+    if (late_trials && file_blocks[2] != LATE_LEAD_BLOCKS + LATE_TRIALS * LATE_TRIAL_BLOCKS)
+      fail($sformatf("%0d blocks in the late snapshot file", file_blocks[2]));
     if (offset_ready) begin
       pass_blocks = file_blocks[0];
       send_limit = 0;
@@ -529,6 +558,7 @@ module clary_fdu_tb;
       last_level_edge[s] = -1;
       sent_edge[s] = -1;
       rewrite_first_edge[s] = -1;
+      late_first_edge[s] = -1;
     end
     for (int e = 0; e < MAX_EDGES; e++) held[e] = 1'b0;
 
@@ -967,6 +997,7 @@ module clary_fdu_tb;
     if (role == 0 && (out_block != stream || edge_index < last_level_edge[stream - 1] + REWRITE_QUIET_CYCLES))
       return 1'b0;
     if (role == 1) return rewrite_first_edge[stream] >= 0 && rewrite_first_edge[stream] < edge_index;
+    if (late_role(stream) == 1) return late_first_edge[stream] >= 0 && late_first_edge[stream] < edge_index;
     if (res_free_start) return 1'b1;
     return loaded_id[slot] == content_of(stream) && loaded_edge[slot] < edge_index;
   endfunction
@@ -991,6 +1022,48 @@ module clary_fdu_tb;
     return first_residual_edge[stream - 1] < 0 ? -1
            : first_residual_edge[stream - 1] + REWRITE_READ_CYCLES + REWRITE_DELAYS[rewrite_trial(stream)];
   endfunction
+
+  // late trials come in fives after three blocks that load slots 5 to 7: P reads slot s,
+  // L takes a new snapshot of s, and F1 to F3 read slots 5 to 7 again. The first beat of
+  // the new snapshot moves before L's first residual beat, and the rest is held back until
+  // the residual link has stood still behind the followers. L waits at the rate unit while
+  // it, F1 and F2 hold the three regions, so the transform must wait with F3
+  function automatic int late_role(input int stream);
+    int index;
+    if (!late_trials || file_of(stream) != 2) return -1;
+    index = stream_record[stream] - file_first[2] - LATE_LEAD_BLOCKS;
+    return index < 0 ? -1 : index % LATE_TRIAL_BLOCKS;
+  endfunction
+
+  function automatic int late_trial(input int stream);
+    return (stream_record[stream] - file_first[2] - LATE_LEAD_BLOCKS) / LATE_TRIAL_BLOCKS;
+  endfunction
+
+  // the trial ends when the link moves again after the release
+  task automatic late_watch(input bit res_moves);
+    int n = edge_index;
+    int trial = late_trial(late_job);
+
+    if (res_valid && !res_ready && !held[n]) late_still++;
+    else late_still = 0;
+    if (late_still > late_longest) late_longest = late_still;
+
+    if (late_held) begin
+      if (res_moves) late_beats++;
+      if (late_still >= LATE_STILL[trial]) begin
+        late_held = 1'b0;
+      end else if (n - late_armed_edge > LATE_LIMIT) begin
+        fail($sformatf("late snapshot trial %0d: %0d residual beats moved in %0d cycles after block %0d's first snapshot beat, and the link never stood still for %0d, so the transform did not wait for a region",
+                       trial, late_beats, LATE_LIMIT, late_job, LATE_STILL[trial]));
+      end
+    end else if (res_moves) begin
+      $display("late snapshot trial %0d: %0d residual beats moved, then the link stood still for %0d cycles, the last %0d after the release",
+               trial, late_beats, late_longest, late_longest - LATE_STILL[trial]);
+      if (late_longest > late_wait_max) late_wait_max = late_longest;
+      late_done++;
+      late_job = -1;
+    end
+  endtask
 
   // the last blocks before a switch also wait until the next table is in the ring, so
   // that they are still in the datapath when it is sent
@@ -1119,6 +1192,7 @@ module clary_fdu_tb;
     if ((senders_reset && reset_planned) || (ctx_wait_ready && !ctx_ready)) begin
     end else if (ctx_stray_left > 0) begin
       present_stray_snapshot();
+    end else if (late_held) begin
     end else if (ctx_gap > 0) begin
       ctx_gap--;
     end else if (ctx_job >= 0) begin
@@ -1180,6 +1254,7 @@ module clary_fdu_tb;
     if (held[n] && ctx_moves) writes_under_hold++;
     if (held[n] && offset_ready && pass_state == PASS_RUN) pass_holds++;
 
+    if (late_job >= 0) late_watch(res_moves);
     if (res_moves) residual_moved();
     if (ctx_moves) snapshot_moved();
     if (lvl_moves || res_moves || ctx_moves || ring_shifting) last_progress = n;
@@ -1290,6 +1365,15 @@ module clary_fdu_tb;
       rewrite_first_edge[ctx_job] = n;
       rewrites_done++;
     end
+    if (ctx_beat == 0 && !ctx_junk && late_role(ctx_job) == 1) begin
+      late_first_edge[ctx_job] = n;
+      late_job = ctx_job;
+      late_held = 1'b1;
+      late_armed_edge = n;
+      late_still = 0;
+      late_longest = 0;
+      late_beats = 0;
+    end
     if (ctx_beat == 15) begin
       if (ctx_junk) junk_snapshots++;
       else if (!ctx_discard) begin
@@ -1307,6 +1391,7 @@ module clary_fdu_tb;
       if (gaps && gap_draw(4) == 0) ctx_gap = 1 + gap_draw(4);
       if (!ctx_junk && rewrite_role(ctx_job) == 1)
         ctx_gap = ctx_beat == 1 ? REWRITE_PAUSES[rewrite_trial(ctx_job)] : REWRITE_GAPS[rewrite_trial(ctx_job)];
+      if (!ctx_junk && late_role(ctx_job) == 1) ctx_gap = LATE_GAPS[late_trial(ctx_job)];
     end
   endtask
 
@@ -1384,6 +1469,7 @@ module clary_fdu_tb;
                      stream_total, writes_under_hold));
     if (rewrite_trials && rewrites_done != file_blocks[1] / 3)
       fail($sformatf("%0d of %0d snapshot rewrite trials", rewrites_done, file_blocks[1] / 3));
+    if (late_trials && late_done != LATE_TRIALS) fail($sformatf("%0d of %0d late snapshot trials", late_done, LATE_TRIALS));
     if (waiting_receiver && (delays_drawn[0] == 0 || delays_drawn[1] == 0 || delays_drawn[2] == 0
                              || delays_drawn[3] == 0))
       fail("receiver delays not all drawn");
@@ -1393,6 +1479,9 @@ module clary_fdu_tb;
     if (test_name == "stall") report_stall();
     if (ring_resets) $display("%0d of %0d ring reset trials kept the sets", trial_copies, TRIALS);
     if (rewrite_trials) $display("%0d snapshot rewrites timed against reads of the same slot", rewrites_done);
+    if (late_trials)
+      $display("%0d late snapshots, the residual link stood still for up to %0d cycles while the transform waited",
+               late_done, late_wait_max);
     if (offset_ready)
       $display("%0d offsets without a waiting beat left every port as in the reference, %0d with one cost a cycle",
                $countones(quiet_offsets), $countones(waiting_offsets));
