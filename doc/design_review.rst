@@ -250,7 +250,8 @@ The four-lane derivative changes the architecture, so its section of the
 plan was reviewed in the same way, against the specification and that
 section alone. D1 to D3 were found before the derivative was built, and
 D4 to D8 by a review of the derivative as planned. Each case was then run
-on the derivative (runs R17 and R19).
+on the derivative (runs R17 and R19). D9 to D11 were found while the
+derivative was closed.
 
 .. list-table::
    :header-rows: 1
@@ -311,14 +312,15 @@ on the derivative (runs R17 and R19).
        5 um, so four equal lanes could put a memory where no whole VDD or
        VSS strap lies over it, which the drop report rejected at three
        lanes.
-     - None yet. Every memory of the derivative is crossed by a VDD and a
-       VSS strap, as at three lanes, but seven of the nine (four of seven
-       at three lanes) carry only part of a VDD strap, and with equal lanes
-       no single strap offset gives every memory a whole one. The memories must move to the strap pitch, or
-       the straps to them, before the level is closed.
-     - static drop of the derivative: VDD 1.92% (12.1 mV of 12.6 mV) at
-       the clock buffer of the lane 3 coefficient memory, which passes with
-       0.5 mV to spare (R17)
+     - The floorplan moves each memory to the nearest x where it is
+       centred on two neighbouring M9 straps, one of each net, towards its
+       lane where it hugs a lane edge, at any lane count. The grid stage
+       lists the whole straps over every memory and stops on a rail
+       without one.
+     - guard ``memory_off_straps`` (a memory moved 2.5 um off its straps
+       stops the grid stage); static drop of the worse rail: 1.15% (7.3
+       mV, 5.3 mV to spare) at three lanes and 1.02% (6.4 mV, 6.2 mV to
+       spare) at four (R22)
    * - D6
      - low
      - Figures carried over from the three-lane die: the pass-through
@@ -367,3 +369,25 @@ on the derivative (runs R17 and R19).
        assertions, on the stand-still check with assertions off, and on
        the late block's first level beat when its snapshot is released
        regardless
+   * - D10
+     - medium
+     - Hold at FF ended at +2.0 ps in sign-off at four lanes (R17). The ECO
+       stage started only on negative slack, so the routed layout went on
+       with +0.8 ps in the router's extraction, and sign-off's extraction
+       reads up to 4.8 ps less hold at memory and flop data pins.
+     - The ECO repairs every end short of the margin of its class: 9 ps
+       at memory and flop data pins, 7.5 ps at scan inputs and 5.5 ps at
+       output ports, the measured gap plus about 4 ps. It reports its
+       timing also when it has nothing to mend.
+     - extraction report (R21); hold at FF +6.8 ps at three lanes and
+       +6.1 ps at four, for 115 and 88 more hold buffers (R22)
+   * - D11
+     - low
+     - Both levels give the same port list and top cell, and every
+       hand-off check compares a view with the DEF of the same build
+       folder, so a three-lane layout left in the four-lane build folder
+       would have been handed off as the derivative.
+     - The hand-off counts the lanes of its netlist against the level's
+       lane count.
+     - ``make handoff-bad`` at both levels: the lane check fails when the
+       netlist is read as the other level
