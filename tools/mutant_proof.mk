@@ -2,7 +2,7 @@
 MUTANT_SYNTH = SYNTH_VT="$(SYNTH_VT)" SYNTH_KEEP="-all -across" gatesyn --run-record $(2)/run.json \
   tools/synth.tcl $(TOP) $(1) constraints/func.sdc $(2) $(DEFINES)
 MUTANT_REF = gatesyn ref --top $(TOP) $(addprefix --lib ,$(LEC_LIBS)) \
-  $(addprefix -G ,$(DEFINES)) -o $(1) --findings $(1).findings
+  $(addprefix -D ,$(DEFINES)) -o $(1) --findings $(1).findings
 
 # exit 0 is a proof, 1 a difference and 2 no answer; anything else is a failed run
 MUTANT_BUDGET ?= 900
