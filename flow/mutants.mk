@@ -1,7 +1,9 @@
 include tools/mutant_proof.mk
 
-MUTANT_DIR := build/mutant_proofs
-MUTANT_CASES := $(sort $(basename $(notdir $(wildcard tests/mutants/*.patch))))
+# each level lists its own survivors, named by the draw at its lane count
+MUTANT_DIR := $(BUILD)/mutant_proofs
+MUTANT_LIST := tests/mutants/$(LEVEL).cases
+MUTANT_CASES := $(sort $(file < $(MUTANT_LIST)))
 MUTANT_RESULTS := $(MUTANT_CASES:%=$(MUTANT_DIR)/%/result.txt)
 MUTANT_UNITS := $(filter $(MUTANT_CASES),$(basename $(notdir $(wildcard tests/mutants/*.standin))))
 MUTANT_UNIT_RESULTS := $(MUTANT_UNITS:%=$(MUTANT_DIR)/%/standin.txt)
@@ -47,12 +49,12 @@ $(MUTANT_DIR)/%/result.txt: tests/mutants/%.patch $(MUTANT_DIR)/golden/ref.v $(R
 $(MUTANT_DIR)/%/standin.txt: tests/mutants/%.standin $(MUTANT_DIR)/%/result.txt $(MUTANT_UNIT_FILES)
 	@echo "$*: unit proof"
 	@python3 tests/mutants/standin.py --spec $< --gold rtl --gate $(MUTANT_DIR)/$*/rtl \
-	  --out $(MUTANT_DIR)/$*/standin --seconds $(MUTANT_UNIT_SECONDS) > $@.new
+	  $(addprefix --define ,$(DEFINES)) --out $(MUTANT_DIR)/$*/standin --seconds $(MUTANT_UNIT_SECONDS) > $@.new
 	@mv $@.new $@
 	@head -1 $@
 
 # a difference at a memory pin leaves the outputs open, so a unit proof may still find them equal
-$(MUTANT_DIR)/results.txt: $(MUTANT_RESULTS) $(MUTANT_UNIT_RESULTS)
+$(MUTANT_DIR)/results.txt: $(MUTANT_LIST) $(MUTANT_RESULTS) $(MUTANT_UNIT_RESULTS)
 	@{ printf '%-14s %-10s %-8s %-10s %s\n' case block at unit verdict; \
 	for case in $(MUTANT_CASES); do \
 	  dir=$(MUTANT_DIR)/$$case; block=$$(awk 'NR == 1 { print $$2 }' $$dir/result.txt); at=-; unit=-; \
@@ -76,6 +78,7 @@ $(MUTANT_DIR)/results.txt: $(MUTANT_RESULTS) $(MUTANT_UNIT_RESULTS)
 mutant-proofs: $(MUTANT_DIR)/results.txt
 	@cat $<
 	@status=0; \
+	[ -n "$(MUTANT_CASES)" ] || { echo "mutant-proofs: no cases in $(MUTANT_LIST)"; status=1; }; \
 	for case in $(MUTANT_CASES); do \
 	  verdict=$$(awk -v name=$$case '$$1 == name { print $$5; exit }' $<); \
 	  case "$$verdict" in equal|not-equal) ;; \

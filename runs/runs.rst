@@ -60,7 +60,9 @@ R18 placement guided to the plan global route +10.7,    0         +5.1,    729, 
     on both levels                            +10.9               +4.6     edges                        stays free (r18_unit_guides)
 R19 release kept: three lanes,   sign-off     +21.2     0         +3.9     0           0      56.6%     SIGNOFF PASS, record
     clean checkout of a4dfeaf                                                                           equal to R15 (r19_release_kept)
-R21 router extraction against   extraction   n/a       n/a       n/a      n/a         n/a    n/a       gap up to 4.8 ps at FF, margins
+R20 four-lane surviving mutants  equivalence  n/a       n/a       n/a      n/a         n/a    n/a       5 proved equal, 2 differ at
+    against the RTL                                                                                     memory pins (r20_mutant_proofs_l4)
+R21 router extraction against    extraction   n/a       n/a       n/a      n/a         n/a    n/a       gap up to 4.8 ps at FF, margins
     sign-off's, R17 and R19      report                                                                 by class (r21_extraction_hold)
 R22 memories on whole straps,    sign-off     +18.7,    0         +6.8,    259, 151    n/a    n/a       VDD 0.73% and 1.02%, VSS 1.15%
     hold by class, both levels   slack, ir    +31.1               +6.1     edges                        and 1.00% (r22_straps_and_hold)

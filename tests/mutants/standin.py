@@ -26,7 +26,7 @@ endmodule
 
 
 def read_spec(path):
-    spec = {'invariant': [], 'equal': [], 'from': []}
+    spec = {'invariant': [], 'equal': [], 'from': [], 'apart': [], 'holds': []}
     for line in open(path):
         line = line.split('#', 1)[0].strip()
         if not line:
@@ -34,7 +34,7 @@ def read_spec(path):
         key, *words = line.split()
         if key in ('invariant', 'equal'):
             spec[key].append(words)
-        elif key in ('from', 'sources'):
+        elif key in ('from', 'sources', 'apart', 'holds'):
             spec[key] = spec.get(key, []) + words
         elif key in ('view', 'depth', 'mode'):
             spec[key] = words[0]
@@ -48,9 +48,10 @@ def read_spec(path):
     return spec
 
 
-def read_copy(rtl, spec):
+def read_copy(rtl, spec, defines=()):
     files = ' '.join(os.path.join(rtl, name) for name in spec['sources'])
-    text = (f"read_slang --top {spec['view']} --single-unit --ignore-timing --ignore-assertions "
+    options = ''.join(f' -D {define}' for define in defines)
+    text = (f"read_slang --top {spec['view']} --single-unit --ignore-timing --ignore-assertions{options} "
             f"{files} {GATE_CELL} {MEMORIES} {VIEWS}\n"
             "proc\nflatten\nmemory_map\nsetundef -zero\nsetundef -init -zero\nopt_clean\n")
     # single bits pair apart, where a change touches some bits of a word only
@@ -80,15 +81,25 @@ def cell(kind, name, ports, widths=None):
     return text + '  end\n'
 
 
+def paired_or_gold(name, wires):
+    for wire in (f'\\{name}', f'\\{name}_gold'):
+        if wire in wires:
+            return wire
+    sys.exit(f'helper: no wire \\{name} in the joined design')
+
+
 def helpers(spec, wires):
-    """Asserts that the spec adds: X_gold == X_gate, and if C then X_gold == X_gate."""
+    """Asserts that the spec adds: X_gold == X_gate, if C then X_gold == X_gate, and W."""
     text = ''
     for index, words in enumerate(spec['invariant'] + [[None] + w for w in spec['equal']]):
         condition, name = words[0], words[1]
         gold, gate = f'\\{name}_gold', f'\\{name}_gate'
-        for wire in (gold, gate) + ((f'\\{condition}',) if condition else ()):
+        for wire in (gold, gate):
             if wire not in wires:
                 sys.exit(f'helper: no wire {wire} in the joined design')
+        # a condition that the join left as two copies is read from the original
+        if condition:
+            condition = paired_or_gold(condition, wires)[1:]
         width = wires[gold]
         same, hold = f'$helper{index}_same', f'$helper{index}_hold'
         text += f'  wire {same}\n  wire {hold}\n'
@@ -104,6 +115,12 @@ def helpers(spec, wires):
         else:
             text += f'  connect {hold} {same}\n'
         text += cell('$assert', f'$helper{index}_assert', {'A': hold, 'EN': "1'1"})
+    for index, name in enumerate(spec['holds']):
+        copies = [f'\\{name}'] if f'\\{name}' in wires else [f'\\{name}_gold', f'\\{name}_gate']
+        for number, wire in enumerate(copies):
+            if wires.get(wire) != 1:
+                sys.exit(f'helper: no one-bit wire {wire} in the joined design')
+            text += cell('$assert', f'$holds{index}_{number}_assert', {'A': wire, 'EN': "1'1"})
     return text
 
 
@@ -114,6 +131,7 @@ def main():
     parser.add_argument('--gate', required=True, help='folder of the mutated RTL')
     parser.add_argument('--out', required=True)
     parser.add_argument('--seconds', type=int, default=1800)
+    parser.add_argument('--define', action='append', default=[], help='a define of the level, as NAME=VALUE')
     args = parser.parse_args()
     spec = read_spec(args.spec)
     out = os.path.abspath(args.out)
@@ -133,10 +151,14 @@ def main():
 
     # the signals that the change can reach, in the mutated copy
     with open(f'{out}/cone.ys', 'w') as script:
-        script.write(read_copy(gate, spec))
+        script.write(read_copy(gate, spec, args.define))
         if spec['from']:
             seeds = ' '.join(f'w:{pattern}' for pattern in spec['from'])
             script.write(f'select -write {out}/cone.txt {seeds} %co* w:* %i\n')
+        # or the signals that may differ, named one by one, so that every other pair is asserted
+        if spec['apart']:
+            names = ' '.join(f'w:{pattern}' for pattern in spec['apart'])
+            script.write(f'select -write {out}/apart.txt {names}\n')
         script.write(f'select -write {out}/ports.txt x:*\n')
     if run(['yosys', '-q', '-l', f'{out}/cone.log', f'{out}/cone.ys'], f'{out}/cone.out') != 0:
         sys.exit(f'stand-in: the cone run failed, see {out}/cone.log')
@@ -144,6 +166,8 @@ def main():
     cone = []
     if spec['from']:
         cone = [line.strip().split('/', 1)[1] for line in open(f'{out}/cone.txt') if '/' in line]
+    if spec['apart']:
+        cone += [line.strip().split('/', 1)[1] for line in open(f'{out}/apart.txt') if '/' in line]
     # outputs stay paired, so that they are asserted; a wrong list can only leave a paired point unequal
     blacklist = [name for name in cone if not name.startswith('$') and name not in ports]
     with open(f'{out}/blacklist.txt', 'w') as listing:
@@ -154,8 +178,8 @@ def main():
         mapping.write(EQUIV_MAP)
     with open(f'{out}/equiv.ys', 'w') as script:
         script.write(f'read_verilog -formal {out}/equiv_map.v\nproc\ndesign -stash equivmap\n')
-        script.write(read_copy(args.gold, spec) + f"rename {spec['view']} gold\ndesign -stash gold\n")
-        script.write(read_copy(gate, spec) + f"rename {spec['view']} gate\ndesign -stash gate\n")
+        script.write(read_copy(args.gold, spec, args.define) + f"rename {spec['view']} gold\ndesign -stash gold\n")
+        script.write(read_copy(gate, spec, args.define) + f"rename {spec['view']} gate\ndesign -stash gate\n")
         script.write('design -copy-from gold -as gold gold\ndesign -copy-from gate -as gate gate\n')
         script.write(f'equiv_make -blacklist {out}/blacklist.txt gold gate equiv\n')
         script.write(f'hierarchy -top equiv\nopt_clean\nwrite_rtlil {out}/joined.il\ntechmap -map %equivmap t:$equiv\n')
@@ -207,7 +231,7 @@ def main():
                   f'does not close ({asserts} asserts of {where})')
     elif 'DONE (FAIL' in log:
         verdict = 'not-equal'
-        numbers = re.findall(r'failed assertion \S*?(?:find_same_wires_(\d+)|(helper\d+))', log)
+        numbers = re.findall(r'failed assertion \S*?(?:find_same_wires_(\d+)|(helper\d+|holds\d+_\d+))', log)
         points = sorted({paired.get(number, number).replace('_gold', '') for pair in numbers for number in pair if number})
         detail = (f'from the zero state the copies differ at {", ".join(points)} ({asserts} asserts of {where}); '
                   f'trace in {out}/sby/engine_0/trace.vcd')
