@@ -2,17 +2,34 @@ name,figure,value
 clary_fdu,bench_block_cycles,64
 clary_fdu,bench_stall_cycles,167
 clary_fdu,bench_stall_lost_blocks,2.60938
-clary_fdu,cell_area_um2,13702.5
+clary_fdu,cell_area_um2,13623.5
 clary_fdu,core_area_um2,27550.7
 clary_fdu,die_area_um2,29089
 clary_fdu,excepted_endpoints,1388
 clary_fdu,exceptions,10
-clary_fdu,hold_slack_ns,0.003905
+clary_fdu,hold_slack_ns,0.006847
 clary_fdu,max_delays_ns,5.952
 clary_fdu,period_ns,0.952
-clary_fdu,power_mw,77.6815
-clary_fdu,setup_slack_ns,0.021231
+clary_fdu,power_mw,76.731
+clary_fdu,setup_slack_ns,0.018676
 clary_fdu,stall_excess_blocks,0
 clary_fdu,synth_cells,67214
 clary_fdu,timed_endpoints,79500
-clary_fdu,wire_length_um,648468
+clary_fdu,wire_length_um,640319
+clary_fdu_l4,bench_block_cycles,64
+clary_fdu_l4,bench_stall_cycles,157
+clary_fdu_l4,bench_stall_lost_blocks,2.45312
+clary_fdu_l4,cell_area_um2,15698.9
+clary_fdu_l4,core_area_um2,32625.3
+clary_fdu_l4,die_area_um2,34295.8
+clary_fdu_l4,excepted_endpoints,1388
+clary_fdu_l4,exceptions,10
+clary_fdu_l4,hold_slack_ns,0.006142
+clary_fdu_l4,max_delays_ns,5.952
+clary_fdu_l4,period_ns,0.952
+clary_fdu_l4,power_mw,96.137
+clary_fdu_l4,setup_slack_ns,0.031124
+clary_fdu_l4,stall_excess_blocks,0
+clary_fdu_l4,synth_cells,80587
+clary_fdu_l4,timed_endpoints,89266
+clary_fdu_l4,wire_length_um,760622
