@@ -40,8 +40,8 @@ obstructed only where the block has M8 metal: the supply straps, the bars
 over the memories and the pads of the via stacks under the M9 straps. The
 pads of one rail row lie one M9 pitch apart and are joined into a single
 bar, which takes from the top only pieces of track shorter than that pitch.
-The release's M8 obstruction thus has 1,349 rectangles and covers 16% of the
-die, and 399 of the 1,524 M8 tracks cross the block unobstructed. It is an
+The M8 obstruction thus has 1,348 rectangles and covers 15.6% of the die
+at three lanes, and 1,591 rectangles and 15.8% at four (run R23). It is an
 obstruction rather than part of the supply pins, since the joined rows are
 not metal throughout and the top connects to the supply on M9. VDD and VSS
 are pins on the M9 straps, and M9 is left open so that the top can reach
@@ -189,8 +189,9 @@ The supply pins are the M9 straps, VDD and VSS. The static drop limit of the
 specification, 2% of 0.63 V, is for the block alone at its own pins. A top
 that adds its own drop must share the budget between the levels.
 
-The power figure of the release run R15 (77.7 mW at SS on the workload) and
-the drop analysis use the same power for every instance. For a memory that
+The power figures of the release run R23 (76.7 mW at three lanes and 96.1
+mW at four, at SS on the workload) and the drop analysis use the same power
+for every instance. For a memory that
 is the internal power of its typical-only Liberty view at the workload's
 activity, plus the specification's allowance of 1.2 mW for each 64x64
 memory and 1.5 mW for the 128x64. Each 64x64 level or coefficient memory
@@ -212,16 +213,16 @@ register at each port. rst_n does not act on these registers.
 Four-lane derivative
 --------------------
 
-The derivative ``clary_fdu_l4`` has four lanes and nine memories. It is not
-signed off, and its figures here are those of its first full pass, run R17,
-each marked with the run name. ``make handoff LEVEL=clary_fdu_l4`` writes
-its views with the same file names, the same top cell ``clary_fdu`` and the
-same checks as the release, so a top that holds both levels must rename one
-of them.
+The derivative ``clary_fdu_l4`` has four lanes and nine memories and is
+signed off with release 1.1. Its figures here come from the release run,
+R23. ``make handoff LEVEL=clary_fdu_l4`` writes its views into
+``build/l4/handoff/`` with the same file names, the same top cell
+``clary_fdu`` and the same checks as the three-lane level, so a top that
+holds both levels must rename one of them.
 
-The port list and every port width are those of the release, as the two
-levels' netlists show (1,310 signal ports and the two supply pins). The
-lane count changes only what the links carry.
+The port list and every port width are those of the three-lane level, as
+the two levels' netlists show (1,310 signal ports and the two supply
+pins). The lane count changes only what the links carry.
 
 =============== ============================ ============================
 Port            Three lanes                  Four lanes
@@ -235,71 +236,63 @@ A block still leaves every 64 cycles of clk, so a residual beat moves in
 half of the cycles, against three eighths at three lanes.
 
 The groups of pins keep their edges, layers and order, but every position
-moves with the outline, so a top laid out for the release must take the
-pins again from the abstract. The die is 258.17 x 132.84 um (R17), 34,296
-um2 (R17), with its origin at the south-west corner. Positions are those of
-the pin centres along the edge. Every signal pin is a 0.024 x 0.3 um shape
-on M5 (R17) or a 0.3 x 0.032 um shape on M6 (R17).
+moves with the outline, so a top laid out for three lanes must take the
+pins again from the abstract. The die is 258.174 x 132.84 um (34,296 um2),
+with its origin at the south-west corner. Positions are those of the pin
+centres along the edge. Every signal pin is a 0.024 x 0.3 um shape on M5
+or a 0.3 x 0.032 um shape on M6.
 
 ====== ===== ===================================== ========================= ============
 Edge   Layer Pins                                  Position (um)             Pitch (um)
 ====== ===== ===================================== ========================= ============
-north  M5    rst_n, ring_*                         x 39.08 to 40.24 (R17)    0.192 (R17)
-north  M5    res_*                                 x 108.40 to 127.98 (R17)  0.192 (R17)
-north  M5    clk                                   x 129.08 (R17)
-north  M5    ctx_*                                 x 218.94 to 232.38 (R17)  0.192 (R17)
-south  M5    scan_en, scan_in                      x 66.40 to 72.54 (R17)    0.384 (R17)
-south  M5    lvl_*                                 x 122.56 to 135.61 (R17)  0.192 (R17)
-south  M5    scan_out                              x 185.82 to 191.58 (R17)  0.384 (R17)
-west   M6    pt_in_data[0] to [511], pt_in_valid   y 3.152 to 129.680 (R17)  0.256 (R17)
-east   M6    pt_out_data[0] to [511], pt_out_valid y 3.152 to 129.680 (R17)  0.256 (R17)
+north  M5    rst_n, ring_*                         x 39.08 to 40.24          0.192
+north  M5    res_*                                 x 108.40 to 127.98        0.192
+north  M5    clk                                   x 129.08
+north  M5    ctx_*                                 x 218.94 to 232.38        0.192
+south  M5    scan_en, scan_in                      x 66.40 to 72.54          0.384
+south  M5    lvl_*                                 x 122.56 to 135.61        0.192
+south  M5    scan_out                              x 185.82 to 191.58        0.384
+west   M6    pt_in_data[0] to [511], pt_in_valid   y 3.152 to 129.680        0.256
+east   M6    pt_out_data[0] to [511], pt_out_valid y 3.152 to 129.680        0.256
 ====== ===== ===================================== ========================= ============
 
-On the west and east edges one step in about seven is 0.192 um (R17)
-instead of 0.256 um, and bit 0 is at the south end. VDD and VSS are M9
-straps 1.6 um wide (R17) over the height of the core, each net every 10 um
-(R17). The west edges of the VSS straps are at x = 2.78 + 10k um (R17), and each
-VDD strap lies 5 um (R17) east of a VSS strap, 25 VDD and 26 VSS straps in
-all (R17). The M8 obstruction has 1,593 rectangles (R17) and covers 16.0%
-of the die (R17), and 452 of the 1,659 M8 tracks (R17) cross the block
-unobstructed.
+On the west and east edges one step in about seven is 0.192 um instead of
+0.256 um, and bit 0 is at the south end. VDD and VSS are M9 straps 1.6 um
+wide over the height of the core, each net every 10 um. The west edges of
+the VSS straps are at x = 2.78 + 10k um, each VDD strap lies 5 um east of a
+VSS strap, and each rail has 26 pin shapes. Every memory lies under a whole
+strap of each rail.
 
-The scan ports and clocks are those of the release, and the chains are
-longer. ``scan_chains.csv`` gives the lengths.
+The scan ports and clocks are those of the three-lane level, and the
+chains are longer. ``scan_chains.csv`` gives the lengths.
 
 ========= ========= ========================== ==========================
 Chains    Clock     Three lanes                Four lanes
 ========= ========= ========================== ==========================
-0 to 14   clk       1,239 flops, 1,237 in      1,397 flops each (R17)
+0 to 14   clk       1,239 flops, 1,237 in      1,397 flops each
                     chain 14
-15        ring_clk  695 flops                  695 flops (R17)
+15        ring_clk  695 flops                  695 flops
 ========= ========= ========================== ==========================
 
-Power at SS on the workload is 96.3 mW (R17), of which the nine memories
-take 60.4 mW (R17). It is an estimate made in the same way as the release's,
-from the memories' typical-only views and the specification's allowance
-for each memory.
+Power at SS on the workload is 96.1 mW, of which the nine memories take
+60.4 mW. It is an estimate made in the same way as at three lanes, from the
+memories' typical-only views and the specification's allowance for each
+memory.
 
-Hold at FF and the VDD drop leave less margin than at three lanes.
-
-================================ ===============================================
-Figure                           Four lanes
-================================ ===============================================
-setup at SS, func, 952 ps        +30.5 ps (R17), TT +191 ps (R17), FF +252 ps
-                                 (R17)
-hold, func, sign-off extraction  +16.0 ps SS (R17), +9.3 ps TT (R17), +2.0 ps FF
-                                 (R17)
-hold at the input ports          +15.5 ps SS (R17), +5.9 ps FF (R17)
-shift mode, 5 ns                 +3.40 ns setup (R17)
-static drop, VDD                 1.92% (R17), 12.1 mV (R17) of the 12.6 mV limit
-static drop, VSS                 0.63% (R17)
-================================ ===============================================
+================================ ========================== ==========================
+Figure (R23)                     Three lanes                Four lanes
+================================ ========================== ==========================
+setup, func, SS / TT / FF        +18.7 / +219 / +268 ps     +31.1 / +212 / +281 ps
+hold, func, SS / TT / FF         +19.7 / +12.3 / +6.8 ps    +16.8 / +10.7 / +6.1 ps
+hold at the input ports, SS / FF +20.1 / +8.9 ps            +16.9 / +6.6 ps
+shift mode, 5 ns, setup at SS    +3.54 ns                   +3.13 ns
+static drop, VDD                 0.73% (4.6 mV)             1.02% (6.4 mV)
+static drop, VSS                 1.15% (7.3 mV)             1.00% (6.3 mV)
+================================ ========================== ==========================
 
 The hold at the input ports is from the hand-off reports, which use the
-router's extraction, and the other hold figures are from sign-off. The
-thinnest hold end is the transform's coefficient write data into the lane 1
-coefficient memory (R17). The VDD drop leaves 0.5 mV (R17), at the clock
-buffer of the lane 3 coefficient memory at (236.4, 104.5) um (R17), where
-only part of a VDD strap lies over the memory. Until the straps over the
-memories are mended (review finding D5), the block takes nearly all of the
-drop budget and leaves next to nothing for the top.
+router's extraction, and the other figures are from sign-off. The drop
+limit is 12.6 mV on each rail, so the block leaves 5.3 mV at three lanes
+and 6.2 mV at four for the top. The worst VDD cell at four lanes is a slew
+buffer at the north-west corner, and the worst VSS cell a clock buffer in
+lane 2. At three lanes both are memory clock buffers in lane 2.
