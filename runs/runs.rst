@@ -66,4 +66,7 @@ R21 router extraction against    extraction   n/a       n/a       n/a      n/a  
     sign-off's, R17 and R19      report                                                                 by class (r21_extraction_hold)
 R22 memories on whole straps,    sign-off     +18.7,    0         +6.8,    259, 151    n/a    n/a       VDD 0.73% and 1.02%, VSS 1.15%
     hold by class, both levels   slack, ir    +31.1               +6.1     edges                        and 1.00% (r22_straps_and_hold)
+R23 release 1.1, both levels,    sign-off,    +18.7,    0         +6.8,    0           0      56.3%,    SIGNOFF PASS at release on both
+    commit 8eaa561               hand-off,    +31.1               +6.1                          55.4%     levels (r23_release_1_1)
+                                 release
 === ============================ ============ ========= ========= ======== =========== ====== ========= ===================================
