@@ -102,6 +102,13 @@ drawn windows and leaves markers of 17 stock rules unjudged, the memory
 paths, power and drop are estimates from typical-only views, and the rtl
 check leaves 1,217 and 1,391 compare points to random cycles.
 
-Not done: no second clean checkout was signed off against the committed
-record rows. The release runs' record check held each level to the rows
-of the first step, on the same build.
+A second clean clone, of commit 0230297, which holds the record rows,
+then ran ``make signoff SIGNOFF_CORES=4`` for both levels in 94 minutes,
+beside the end of the release runs and a CI run. Both levels ended in
+SIGNOFF PASS with 29 passed, their record checks 19 of 19 against the
+committed rows::
+
+    clary_fdu: PASS  record       19 of 19 items passed, 0 s
+    clary_fdu: SIGNOFF PASS clary_fdu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    clary_fdu_l4: PASS  record       19 of 19 items passed, 0 s
+    clary_fdu_l4: SIGNOFF PASS clary_fdu_l4: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
