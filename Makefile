@@ -4,10 +4,11 @@ SHELL := /bin/bash
 
 TOP := clary_fdu
 
-# sign-off levels: the three-lane release and the four-lane derivative, each with its own build folder;
-# make signoff without LEVEL signs off both
+# sign-off levels: the three-lane release and the four-lane derivative of release 1.1, and the
+# release 1.2 layouts that an ECO makes from them (the _eco levels), each with its own build folder;
+# make signoff without LEVEL signs off all four
 ifeq ($(origin LEVEL),undefined)
-SIGNOFF_LEVELS := clary_fdu clary_fdu_l4
+SIGNOFF_LEVELS := clary_fdu clary_fdu_l4 clary_fdu_eco clary_fdu_l4_eco
 else
 SIGNOFF_LEVELS := $(LEVEL)
 endif
@@ -20,14 +21,35 @@ else ifeq ($(LEVEL),clary_fdu_l4)
 BUILD := build/l4
 DEFINES := CLARY_FDU_LANES=4
 PICTURE := layout_l4
+else ifeq ($(LEVEL),clary_fdu_eco)
+BUILD := build/eco
+DEFINES :=
+PICTURE := layout_eco
+ECO_BASE_LEVEL := clary_fdu
+ECO_BASE := build
+else ifeq ($(LEVEL),clary_fdu_l4_eco)
+BUILD := build/l4_eco
+DEFINES := CLARY_FDU_LANES=4
+PICTURE := layout_l4_eco
+ECO_BASE_LEVEL := clary_fdu_l4
+ECO_BASE := build/l4
 else
-$(error LEVEL is clary_fdu or clary_fdu_l4)
+$(error LEVEL is clary_fdu, clary_fdu_l4, clary_fdu_eco or clary_fdu_l4_eco)
 endif
 export FLOW_BUILD := $(BUILD)
 RTL_LIST := $(firstword $(wildcard rtl/*.f) rtl/files.f)
 RTL_SOURCES := $(shell find rtl -name '*.sv' -o -name '*.svh' -o -name '*.v' -o -name '*.f' | sort)
 RTL_FILES := $(foreach file,$(shell grep -v -e '^ *$$' -e '^ *[\#/]' -e 'models/' $(RTL_LIST) 2>/dev/null),\
   $(if $(wildcard $(file)),$(file),$(dir $(RTL_LIST))$(file)))
+
+# the ECO levels read the patched copy of the sources, which eco/eco.mk writes
+ECO_SRC := build/eco_src
+ifdef ECO_BASE
+RTL_SOURCES := $(addprefix $(ECO_SRC)/,$(RTL_SOURCES))
+RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+RTL_LIST := $(ECO_SRC)/files.f
+ECO_READY := $(ECO_SRC).ready
+endif
 
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
@@ -239,3 +261,4 @@ FORCE:
 -include flow/handoff.mk
 -include flow/equivalence.mk
 -include flow/mutants.mk
+-include eco/eco.mk

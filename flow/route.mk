@@ -38,12 +38,14 @@ $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/7_route.sha256 $(FLOW_DIR)/6_groute.odb
 
 route: $(FLOW_DIR)/7_route.odb
 
-# last repairs on the routed layout
+# last repairs on the routed layout; at an ECO level, eco/eco.mk makes this database from the release's
+ifndef ECO_BASE
 $(FLOW_DIR)/8_eco.sha256: $(FLOW_DIR)/7_route.odb FORCE
 	$(call stamp,$(FLOW_DIR)/7_route.odb flow/eco.tcl $(ROUTE_COMMON),$(PNR))
 
 $(FLOW_DIR)/8_eco.odb: $(FLOW_DIR)/8_eco.sha256 $(FLOW_DIR)/7_route.odb
 	$(call run,8_eco,$(PNR) flow/eco.tcl)
+endif
 
 eco: $(FLOW_DIR)/8_eco.odb
 

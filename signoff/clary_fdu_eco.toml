@@ -1,0 +1,80 @@
+# Release 1.2 at this level: the release layout of build/flow/final.odb with candidate exclusion
+# made as an ECO (eco/eco.tcl). The locked limits are those of the release level, so every
+# target and the outline goal are unchanged; the design is the patched copy of the sources.
+include = "signoff/clary_fdu.limits.toml"
+design = "build/eco_src/design.json"
+
+[files]
+synth = "build/eco/synth/clary_fdu.v"
+def = "build/eco/flow/final.def"
+gds = "build/eco/flow/final.gds"
+
+# The ECO starts from the routed release database and keeps its ports, pins, outline and
+# placement: it adds cells and moves none.
+[frozen]
+start = "build/flow/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = []
+reason = "none yet"
+
+# the change's own estimate, not the specification's targets
+[[goal]]
+figure = "cells_moved"
+max = 0
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.sv"]
+
+# port conditions that chip integration assumes: a BUFx4 drives every input
+# and each output sees 4 fF
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# scan shift at 200 MHz: ports get one fifth of the 5 ns period each way
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# ring to core crossing
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request"]
+reason = "four-phase request from the ring, taken by a two-flop synchroniser on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.ack", "u_ring.need"]
+reason = "acknowledge and set-needed levels from the core, each taken by a two-flop synchroniser on ring_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.update_reg*"]
+reason = "the update registers hold still from the request until the acknowledge returns, ring_rst_n leaves them as they are, and the core copies them only when the synchronised request is new"
+
+# register names that synthesis writes otherwise than the RTL reader
+[[retimed]]
+registers = ["u_lane*.u_core.h_rate_floor*", "u_lane*.u_core.g_rem*", "u_lane*.u_core.pick_prev*", "u_lane*.u_core.g_floor_gtk*", "u_lane*.u_core.g_ceil_gtk*", "u_lane*.u_core.floor_gtk_wide*", "u_lane*.u_core.ceil_gtk_wide*"]
+reason = "synthesis names each bit of these two-dimensional lane registers by both indices and merges the Rice threshold flags into their users, while the RTL reader flattens the arrays; the equivalence job of the landing checks proves the placed netlist equal to the RTL"
