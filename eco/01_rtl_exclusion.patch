@@ -1,6 +1,6 @@
 Release 1.2, RTL: each lane forms an exclusion flag where it loads its mv_bits register
-at block start, carries it with the half flag into the tail and presents it beside its total;
-the decision stage compares 41-bit keys (flag, total), ties to the lower index.
+at block start, carries it with the half flag into the tail and presents it beside its total.
+The select stage of the decision orders candidates by flag, then total, then index.
 
 diff -ruN a/rtl/clary_fdu.sv b/rtl/clary_fdu.sv
 --- a/rtl/clary_fdu.sv
@@ -42,24 +42,53 @@ diff -ruN a/rtl/decide.sv b/rtl/decide.sv
    input  logic                total_valid,
    input  logic                total_half,
  
-@@ -30,12 +31,14 @@
-     .gated_clk  (clk_held)
-   );
- 
--  // a missing fourth lane never wins
--  logic [39:0] totals [4];
-+  // keys are the exclusion flag above the total, so an excluded candidate never wins over
-+  // one that is not excluded, even against a saturated total; a missing fourth lane counts
-+  // as excluded with a saturated total and never wins
-+  logic [40:0] totals [4];
- 
-   always_comb begin
-     for (int k = 0; k < 4; k++) begin
--      totals[k] = (k < LANES) ? lane_total[40*k +: 40] : {40{1'b1}};
-+      totals[k] = (k < LANES) ? {lane_excluded[k], lane_total[40*k +: 40]} : {41{1'b1}};
+@@ -39,15 +40,36 @@
      end
    end
  
++  // a missing fourth lane counts as excluded
++  logic [3:0] excluded;
++
++  always_comb begin
++    for (int k = 0; k < 4; k++) begin
++      excluded[k] = (k < LANES) ? lane_excluded[k] : 1'b1;
++    end
++  end
++
+   // pairwise compares, then a select, ties to the lower index
+   logic       pair_valid;
+   logic       pair_half;
+   logic       less_10;
+   logic       less_32;
+   logic [1:0] less_high [2];
++  logic       key_10;
++  logic       key_32;
++  logic [1:0] key_high [2];
+   logic       high_wins;
+ 
+-  assign high_wins = less_high[less_32][less_10];
++  // The flag ranks above the total: where two flags differ the excluded candidate loses,
++  // else the compare of the totals stands. A lane's flag holds from its tail until the next
++  // block's, so the select reads the flags directly and the total compares keep their stage.
++  assign key_10         = (excluded[1] != excluded[0]) ? excluded[0] : less_10;
++  assign key_32         = (excluded[3] != excluded[2]) ? excluded[2] : less_32;
++  assign key_high[0][0] = (excluded[2] != excluded[0]) ? excluded[0] : less_high[0][0];
++  assign key_high[0][1] = (excluded[2] != excluded[1]) ? excluded[1] : less_high[0][1];
++  assign key_high[1][0] = (excluded[3] != excluded[0]) ? excluded[0] : less_high[1][0];
++  assign key_high[1][1] = (excluded[3] != excluded[1]) ? excluded[1] : less_high[1][1];
++  assign high_wins      = key_high[key_32][key_10];
+ 
+   always_ff @(posedge clk_held) begin
+     if (!rst_q_n) begin
+@@ -65,7 +87,7 @@
+     less_high[1] <= {totals[3] < totals[1], totals[3] < totals[0]};
+ 
+     dec_half <= pair_half;
+-    dec_cand <= high_wins ? {1'b1, less_32} : {1'b0, less_10};
++    dec_cand <= high_wins ? {1'b1, key_32} : {1'b0, key_10};
+   end
+ 
+ endmodule
 diff -ruN a/rtl/lane.sv b/rtl/lane.sv
 --- a/rtl/lane.sv
 +++ b/rtl/lane.sv
