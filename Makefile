@@ -3,6 +3,8 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 TOP := clary_fdu
+comma := ,
+space := $(subst ,, )
 
 # sign-off levels: the three-lane release and the four-lane derivative of release 1.1, and the
 # release 1.2 layouts that an ECO makes from them (the _eco levels), each with its own build folder;
@@ -231,20 +233,25 @@ SIGNOFF_FLAGS ?=
 ifeq ($(words $(SIGNOFF_LEVELS)),1)
 signoff: signoff-level
 else
-# the levels run side by side, each with its log, and the target fails when either fails
+# Two levels run side by side, each with its log: the releases first, whose routed databases the
+# ECO levels start from, then the ECO levels. Two sign-off runs at once stay within the machine's
+# memory (45 GB of 48 at their peak). The target fails when any level fails.
+SIGNOFF_WAVES := $(filter-out %_eco,$(SIGNOFF_LEVELS)),$(filter %_eco,$(SIGNOFF_LEVELS))
 signoff:
 	@mkdir -p build
-	@pids=""; for level in $(SIGNOFF_LEVELS); do \
-	  ( $(MAKE) --no-print-directory signoff-level LEVEL=$$level 2>&1 | tee build/signoff_$$level.log \
-	    | sed -u "s/^/$$level: /" ) & pids="$$pids $$!"; done; \
-	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	@$(MAKE) --no-print-directory eco-src
+	@status=0; for wave in $(subst $(comma), ,$(subst $(space),:,$(SIGNOFF_WAVES))); do \
+	  pids=""; for level in $${wave//:/ }; do \
+	    ( $(MAKE) --no-print-directory signoff-level LEVEL=$$level 2>&1 | tee build/signoff_$$level.log \
+	      | sed -u "s/^/$$level: /" ) & pids="$$pids $$!"; done; \
+	  for pid in $$pids; do wait $$pid || status=1; done; done; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  echo "$$level: $$(grep -E '^SIGNOFF (PASS|FAIL|OPEN|PARTIAL|ERROR)' build/signoff_$$level.log | tail -1)"; done; \
 	exit $$status
 endif
 
 signoff-level:
-	$(MAKE) gds views final-timing clock-report path-report
+	$(MAKE) $(if $(ECO_BASE),synth) gds views final-timing clock-report path-report
 	status=0; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) equivalence-final || status=1; \

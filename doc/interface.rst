@@ -65,6 +65,27 @@ first beat moves.
 res_ready falls when the residual buffer cannot take two more beats, and
 stays low while the core holds no valid parameter sets.
 
+Excluded candidates
+~~~~~~~~~~~~~~~~~~~
+
+From release 1.2, res_mvbits = 255 on a candidate's row 0 beat excludes the
+candidate. The sender saturates a real motion-vector rate at 254, so a rate
+never marks a candidate by chance. The winner is the candidate with the
+least total among those that are not excluded, and of equal totals the one
+with the lower index. Candidates are thus ranked by the excluded flag, then
+by total, then by index. An excluded candidate's levels and total are formed
+as for any other candidate, and only the choice changes. A total can
+saturate at 2^40 - 1, so a candidate that is not excluded wins over an
+excluded one even with a saturated total.
+
+Every block must carry at least one candidate that is not excluded. Where no
+fractional position may be coded, the sender substitutes the clamped integer
+position. A block whose candidates are all excluded is a sender error with a
+defined outcome: the rule applies among all of them, so the least total
+wins, ties go to the lower index, and no port marks the block. At three
+lanes the absent fourth candidate counts as excluded with a saturated total
+and never wins.
+
 Snapshot link
 -------------
 

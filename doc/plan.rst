@@ -279,8 +279,10 @@ Decision of the block
 ~~~~~~~~~~~~~~~~~~~~~
 
 The winner is the candidate with the least total, and of equal totals the
-one with the lower index. Its 64 levels are sent in forward scan order, four
-a beat (see the interface).
+one with the lower index. From release 1.2 a candidate that the sender
+excludes ranks below every candidate that it does not exclude, so the order
+is (excluded, total, index), a 41-bit key above the index (see the
+interface). Its 64 levels are sent in forward scan order, four a beat.
 
 Architecture
 ------------

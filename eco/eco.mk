@@ -39,4 +39,5 @@ $(FLOW_DIR)/8_eco.odb: $(FLOW_DIR)/8_eco.sha256 $(ECO_START)
 	@cat $(FLOW_DIR)/reports/eco_summary.rpt
 
 eco-layout: $(FLOW_DIR)/8_eco.odb
+
 endif

@@ -531,7 +531,9 @@ puts $out "nets touched          [llength [touched_nets]]"
 puts $out ""
 dict for {master count} [lsort -stride 2 $masters] { puts $out [format "%-24s %4d" $master $count] }
 close $out
+
+# the fillers that the new cells replace
 set out [open $reports/eco_removed_fillers.txt w]
-puts $out [join [lsort $removed] \n]
+puts $out [join [lsort -dictionary $removed] \n]
 close $out
 if {$moved || [llength $removed_logic]} { error "eco: $moved release cells moved, [llength $removed_logic] logic cells removed" }

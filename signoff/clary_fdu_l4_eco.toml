@@ -1,6 +1,5 @@
-# Release 1.2 at this level: the release layout of build/l4/flow/final.odb with candidate exclusion
-# made as an ECO (eco/eco.tcl). The locked limits are those of the release level, so every
-# target and the outline goal are unchanged; the design is the patched copy of the sources.
+# release 1.2: candidate exclusion made as an ECO on the routed release layout of clary_fdu_l4, under
+# the release level's locked limits; the design is the patched copy of the sources
 include = "signoff/clary_fdu_l4.limits.toml"
 design = "build/eco_src/designs/clary_fdu_l4.json"
 
@@ -9,18 +8,30 @@ synth = "build/l4_eco/synth/clary_fdu.v"
 def = "build/l4_eco/flow/final.def"
 gds = "build/l4_eco/flow/final.gds"
 
-# The ECO starts from the routed release database and keeps its ports, pins, outline and
-# placement: it adds cells and moves none.
+# The ECO keeps the release layout's ports, pins, outline and placement. It removes no logic
+# cell; the fillers that come out under the sites of new cells are not counted here, and the
+# ECO's report lists them.
 [frozen]
-start = "build/l4/flow/final.odb"
+start = "build/l4/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = []
-reason = "none yet"
 
-# the change's own estimate, not the specification's targets
+# The change's own estimate, not the specification's targets. A lane adds three flag registers
+# and 18 gates for their load conditions and inputs, and the decision stage one majority gate a
+# compare and one inverter a flag, 93 cells at 4 lanes, with room for one hold delay cell a
+# new register. Each new cell drives a new net, and a lane's 38 release nets gain a pin (its
+# condition registers' outputs, clocks, scan enables and chain links), as do the compare
+# registers' outputs: 251 nets, with a quarter more for wires that the router moves aside.
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 105
+
+[[goal]]
+figure = "nets_rerouted"
+max = 315
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
