@@ -201,7 +201,10 @@ for {set k 0} {$k < $lanes} {incr k} {
 # Each compare register of the decision stage holds a < b for the totals of lanes a and b. The
 # select stage reads it keyed by the flags, as the majority of (not flag a, flag b, a < b), so
 # its loads move to the complement of that key: the majority of (flag a, not flag b, not a < b).
-# Scan inputs, and buffers that only feed them, stay on the register.
+# A missing fourth lane's flag is 1, and its key reduces to (flag b and a < b). Its compare
+# registers never load a 1, but they are kept, so their keys are formed too and the select
+# stage stays a function of its registers as in the RTL. Scan inputs, and buffers that only
+# feed them, stay on the register.
 proc scan_only {iterm} {
   if {[[$iterm getMTerm] getName] eq "SI"} { return 1 }
   set inst [$iterm getInst]
@@ -217,18 +220,24 @@ set flags {}
 set keyed {}
 dict for {compare pair} $compares {
   lassign $pair a b
-  if {$a >= $lanes} continue
-  if {![dict exists $flags $a]} {
-    dict set flags $a [gate INVx1_ASAP7_75t_L eco_decide_flag$a [list [lindex $excluded_n $a]]]
-  }
   set flop [register "u_decide.$compare"]
   set less_n [pin_net $flop QN]
   set name eco_decide_[string map {[ _ ] {}} $compare]
   set loads [lmap iterm [$less_n getITerms] {
     expr {[$iterm getInst] eq $flop || [scan_only $iterm] ? [continue] : $iterm}
   }]
-  if {![llength $loads]} { error "eco: u_decide.$compare has no loads outside the scan chain" }
-  set key_n [gate MAJx2_ASAP7_75t_L $name [list [dict get $flags $a] [lindex $excluded_n $b] $less_n]]
+  if {![llength $loads]} {
+    puts "eco: u_decide.$compare feeds only the scan chain"
+    continue
+  }
+  if {$a >= $lanes} {
+    set key_n [gate OR2x2_ASAP7_75t_L $name [list [lindex $excluded_n $b] $less_n]]
+  } else {
+    if {![dict exists $flags $a]} {
+      dict set flags $a [gate INVx1_ASAP7_75t_L eco_decide_flag$a [list [lindex $excluded_n $a]]]
+    }
+    set key_n [gate MAJx2_ASAP7_75t_L $name [list [dict get $flags $a] [lindex $excluded_n $b] $less_n]]
+  }
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $key_n
@@ -532,6 +541,10 @@ puts $out ""
 dict for {master count} [lsort -stride 2 $masters] { puts $out [format "%-24s %4d" $master $count] }
 close $out
 
+# the cells of the change, for the picture, and the fillers that they replace
+set out [open $reports/eco_cells.txt w]
+puts $out [join [lsort -dictionary [lmap inst $added { $inst getName }]] \n]
+close $out
 # the fillers that the new cells replace
 set out [open $reports/eco_removed_fillers.txt w]
 puts $out [join [lsort -dictionary $removed] \n]

@@ -16,22 +16,22 @@ start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
 # The change's own estimate, not the specification's targets. A lane adds three flag registers
-# and 18 gates for their load conditions and inputs, and the decision stage one majority gate a
-# compare and one inverter a flag, 68 cells at 3 lanes, with room for one hold delay cell a
-# new register. Each new cell drives a new net, and a lane's 38 release nets gain a pin (its
+# and 18 gates for their load conditions and inputs, and the decision stage one gate a compare
+# and one inverter a flag, 71 cells at 3 lanes, with room for one hold delay cell a new
+# register. Each new cell drives a new net, and a lane's 38 release nets gain a pin (its
 # condition registers' outputs, clocks, scan enables and chain links), as do the compare
-# registers' outputs: 185 nets, with a quarter more for wires that the router moves aside.
+# registers' outputs: 191 nets, with a quarter more for wires that the router moves aside.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 77
+max = 80
 
 [[goal]]
 figure = "nets_rerouted"
-max = 235
+max = 240
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]

@@ -16,7 +16,7 @@ start = "build/l4/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
 # The change's own estimate, not the specification's targets. A lane adds three flag registers
-# and 18 gates for their load conditions and inputs, and the decision stage one majority gate a
+# and 18 gates for their load conditions and inputs, and the decision stage one gate a
 # compare and one inverter a flag, 93 cells at 4 lanes, with room for one hold delay cell a
 # new register. Each new cell drives a new net, and a lane's 38 release nets gain a pin (its
 # condition registers' outputs, clocks, scan enables and chain links), as do the compare
