@@ -160,12 +160,16 @@ $(FLOW_DIR)/final_picture.sha256: $(FLOW_DIR)/final.odb FORCE
 $(FLOW_DIR)/reports/final.png: $(FLOW_DIR)/final_picture.sha256 $(FLOW_DIR)/final.odb
 	$(call run,final_picture,env QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl)
 
+# at an ECO level the picture rings the ECO's cells
+PICTURE_MARKS := $(if $(ECO_BASE),$(FLOW_DIR)/reports/eco_cells.txt)
+
 $(FLOW_DIR)/final_unit_picture.sha256: $(FLOW_DIR)/final.odb FORCE
-	$(call stamp,$(FLOW_DIR)/final.def scripts/unit_picture.py $(PICTURE_LEFS),$(KLAYOUT_PYTHON))
+	$(call stamp,$(FLOW_DIR)/final.def scripts/unit_picture.py $(PICTURE_LEFS) $(PICTURE_MARKS),$(KLAYOUT_PYTHON))
 
 $(FLOW_DIR)/reports/final_units.png: $(FLOW_DIR)/final_unit_picture.sha256 $(FLOW_DIR)/final.odb
 	$(call run,final_unit_picture,$(KLAYOUT_PYTHON) scripts/unit_picture.py --def $(FLOW_DIR)/final.def \
-	  $(addprefix --lef ,$(PICTURE_LEFS)) --report $(FLOW_DIR)/reports/final_units.rpt --out $@)
+	  $(addprefix --lef ,$(PICTURE_LEFS)) $(addprefix --mark ,$(PICTURE_MARKS)) \
+	  --report $(FLOW_DIR)/reports/final_units.rpt --out $@)
 
 final-picture: $(FLOW_DIR)/reports/final.png $(FLOW_DIR)/reports/final_units.png
 

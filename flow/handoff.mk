@@ -12,7 +12,7 @@ HANDOFF_SESSION = --tool "$(PNR)" --work $(HANDOFF_WORK)
 HANDOFF_LANES := $(or $(patsubst CLARY_FDU_LANES=%,%,$(filter CLARY_FDU_LANES=%,$(DEFINES))),\
   $(shell sed -n 's/^.define CLARY_FDU_LANES \([0-9][0-9]*\).*/\1/p' rtl/$(TOP).sv))
 HANDOFF_OTHER_LANES := $(if $(filter 3,$(HANDOFF_LANES)),4,3)
-HANDOFF_OTHER_LEVEL := $(if $(filter clary_fdu,$(LEVEL)),clary_fdu_l4,clary_fdu)
+HANDOFF_OTHER_LEVEL := $(word $(if $(filter 3,$(HANDOFF_LANES)),2,1),$(if $(filter %_eco,$(LEVEL)),clary_fdu_eco clary_fdu_l4_eco,clary_fdu clary_fdu_l4))
 # the make commands that the manifest names, with the level where it is not the default
 HANDOFF_LEVEL_FLAG := $(if $(filter-out clary_fdu,$(LEVEL)), LEVEL=$(LEVEL))
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,$(TOP).gds $(TOP).lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib) \

@@ -42,6 +42,18 @@ function_l4_chain() {
   cat build/ci/function_l4.out
 }
 
+# release 1.2: the patch series applies, its vectors are those of its generator, and the patched
+# copy passes its lock, design and bench checks at both lane counts
+eco_chain() {
+  step eco eco_src make eco-src
+  step eco eco_vectors eco/vectors.sh --check
+  step eco eco_function signoff_step signoff/clary_fdu_eco.toml build/ci/eco_function.out \
+    --only lock,design,bench -j 2 --out build/signoff/ci_eco_function
+  step eco eco_function_l4 signoff_step signoff/clary_fdu_l4_eco.toml build/ci/eco_function_l4.out \
+    --only lock,design,bench -j 2 --out build/signoff/ci_eco_function_l4
+  cat build/ci/eco_function.out build/ci/eco_function_l4.out
+}
+
 # the release through placement, its checks, and its early run on the placed layout
 release_chain() {
   step release flow make place
@@ -62,7 +74,7 @@ derivative_chain() {
 }
 
 # the chains run side by side, and each prints its own lines as it ends
-chains=(function function_l4 release derivative)
+chains=(function function_l4 eco release derivative)
 pids=()
 for chain in "${chains[@]}"; do
   ${chain}_chain > build/ci/$chain.chain.log 2>&1 &
@@ -75,7 +87,7 @@ for index in "${!chains[@]}"; do
 done
 
 # every planned step must have left a result
-expected=11
+expected=15
 passed=$(cat build/ci/*.results 2>/dev/null | grep -c '^PASS')
 failed=$(cat build/ci/*.results 2>/dev/null | grep -c '^FAIL')
 if [ $((passed + failed)) -ne $expected ]; then

@@ -33,6 +33,8 @@ MEMORIES = [
     (r"u_snap_store[./]", "snap"),
 ]
 
+MARK = ("ECO cells", "#e8120c")
+MARK_SIZE = 4.0
 TEXT_HEIGHT = 3.0
 KEY_HEIGHT = 14.0
 KEY_COLUMNS = 7
@@ -115,6 +117,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--width", type=int, default=800, help="pixels")
     parser.add_argument("--report", help="cell count of each colour")
+    parser.add_argument("--mark", help="file of instance names to ring, such as the cells of an ECO")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -129,6 +132,14 @@ def main():
     patterns = [(label, re.compile(pattern)) for label, pattern, _ in UNITS]
     outline_layer = layout.layer(100, 0)
     text_layer = layout.layer(101, 0)
+    mark_layer = layout.layer(102, 0)
+    marked = set()
+    if args.mark:
+        with open(args.mark) as handle:
+            marked = {line.strip().replace("\\", "") for line in handle if line.strip()}
+        if not marked:
+            sys.exit(f"unit_picture: {args.mark} names no instance")
+    found_marks = 0
     counts = dict.fromkeys(layers, 0)
     places = {label: ([], []) for label in layers}
     other_names = {}
@@ -153,6 +164,11 @@ def main():
         places[label][0].append(box.center().x)
         places[label][1].append(box.center().y)
         top.shapes(layers[label]).insert(box)
+        if name in marked:
+            centre = box.center()
+            top.shapes(mark_layer).insert(db.DBox(centre.x - MARK_SIZE / 2, centre.y - MARK_SIZE / 2,
+                                                  centre.x + MARK_SIZE / 2, centre.y + MARK_SIZE / 2))
+            found_marks += 1
         if label == "other":
             stem = re.match(r"\D*", name).group().rstrip("_") or "_N_"
             other_names[stem] = other_names.get(stem, 0) + 1
@@ -166,17 +182,23 @@ def main():
         centre = box.center()
         top.shapes(text_layer).insert(text(found[0], TEXT_HEIGHT, centre.x, centre.y, box.width() - 2.0))
 
+    if found_marks != len(marked):
+        sys.exit(f"unit_picture: {len(marked) - found_marks} of the {len(marked)} instances to mark are not in the DEF")
+
     die_box = db.DBox(*die)
     top.shapes(outline_layer).insert(die_box)
 
     # colour key under the die
     column = die_box.width() / KEY_COLUMNS
-    for index, (label, _, _) in enumerate(entry for entry in colours if counts[entry[0]]):
+    keys = [(label, layers[label]) for label, _, _ in colours if counts[label]]
+    if marked:
+        keys.append((f"{MARK[0]} ({found_marks})", mark_layer))
+    for index, (label, layer) in enumerate(keys):
         row, place = divmod(index, KEY_COLUMNS)
         x = die_box.left + place * column + 2.0
         y = die_box.bottom - 4.0 - row * 6.0
         swatch = db.DBox(x, y - TEXT_HEIGHT / 2, x + TEXT_HEIGHT, y + TEXT_HEIGHT / 2)
-        top.shapes(layers[label]).insert(swatch)
+        top.shapes(layer).insert(swatch)
         glyphs = text(label, TEXT_HEIGHT * 0.9, 0, y)
         glyphs.move(round((x + TEXT_HEIGHT + 1.5) * 1000) - glyphs.bbox().left, 0)
         top.shapes(text_layer).insert(glyphs)
@@ -191,14 +213,14 @@ def main():
     # fill goes underneath, so the frames of the logic cells stay whole
     styles = [(layers[PHYSICAL[0]], PHYSICAL[1], 0)]
     styles += [(layers[label], colour, 0) for label, _, colour in UNITS]
-    styles += [(outline_layer, "#000000", 1), (text_layer, "#000000", 0)]
+    styles += [(outline_layer, "#000000", 1), (text_layer, "#000000", 0), (mark_layer, MARK[1], 1)]
     for layer, colour, dither in styles:
         node = lay.LayerPropertiesNode()
         info = layout.get_info(layer)
         node.source = f"{info.layer}/{info.datatype}@{cellview + 1}"
         node.fill_color = node.frame_color = int(colour[1:], 16)
         node.dither_pattern = dither
-        node.width = 2 if layer == outline_layer else 1
+        node.width = 2 if layer in (outline_layer, mark_layer) else 1
         view.insert_layer(view.end_layers(), node)
 
     window = db.DBox(die_box.left - 1, die_box.bottom - KEY_HEIGHT, die_box.right + 1, die_box.top + 1)
@@ -222,6 +244,8 @@ def main():
         lines.append(f"{label:16} {count:7d}  {x_median:>8}  {x_span:>14}  {y_median:>8}  {y_span:>14}")
     lines.append(f"{'total':16} {sum(counts.values()):7d}")
     lines.append(f"{'memories':16} {len(memories):7d}")
+    if marked:
+        lines.append(f"{'marked':16} {found_marks:7d}")
     lines.append("")
     lines += [f"other {stem:24} {count:7d}" for stem, count in sorted(other_names.items(), key=lambda item: -item[1])]
     print("\n".join(lines))
