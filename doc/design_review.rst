@@ -391,3 +391,78 @@ derivative was closed.
        lane count.
      - ``make handoff-bad`` at both levels: the lane check fails when the
        netlist is read as the other level
+
+Release 1.2: candidate exclusion
+--------------------------------
+
+The plan of release 1.2 was reviewed against the specification before the
+change was made. Each row names the test or run that answers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - high
+     - An ECO that clocks each new flag flop from the gated clock net of
+       the cells beside it can pick the residual input's clock, which
+       opens on accepted beats during lvl_ready stalls, a free-running
+       clock near the lvl_ready port registers, or ring_clk near the
+       north-west pins. Block n's flag is then overwritten by block n+1's
+       before block n's decision, and the excluded candidate wins.
+     - Each new flop takes the clock net of the release register of its
+       stage with the same load condition (``mv_bits``, ``i_half``, and
+       ``t_half`` or the tail's total), sits beside it and enters the scan
+       chain just ahead of it. The ECO script traces that net to its clock
+       gate and stops unless it is the stage's own gate.
+     - bench runs ``stall`` and ``core_reset``: a 48-block sequence in
+       which every block's winner changes if its flags mix with those of
+       the block before or after, under random lvl_ready stalls, on the
+       patched RTL and on the ECO netlist (gate simulation); the RTL copy
+       that reads the block-start flag at the decision fails them at both
+       lane counts; equivalence of the ECO netlist with the synthesis of
+       the patched RTL
+   * - E2
+     - high
+     - Near a tile corner every fractional position of a block can need
+       samples outside the tile, so all candidates are excluded. The rule
+       over the included ones has no winner, and nothing at the ports
+       shows what is streamed.
+     - A block must carry at least one candidate that is not excluded.
+       All excluded is a sender error with a defined outcome: the same
+       rule among all candidates (interface, Excluded candidates).
+     - bench run ``corner_cases``: all-excluded blocks with the least
+       total in each lane, and with ties
+   * - E3
+     - high
+     - The routed release database has fillers on every free site. Removing
+       and refilling fill across the block would delete and re-create
+       hundreds of thousands of release cells.
+     - Fillers come out only under the sites that new cells take and are
+       refilled only in the gaps left beside them.
+     - ECO report: 338 and 470 fillers replaced, 34 and 58 placed in the
+       gaps; frozen check of both ECO levels (cells moved 0, placement
+       unchanged)
+   * - E4
+     - high
+     - make signoff signed off only the ECO levels while the release
+       configurations stayed in ``signoff/``, so no run showed SIGNOFF PASS
+       at every level.
+     - make signoff runs the sign-off command on all four levels, the
+       release levels first.
+     - make signoff on a clean checkout, four levels
+   * - E5
+     - low
+     - The ECO levels' own goals (cells moved, cells added, nets rerouted)
+       are not in a locked limits file, so a missed bound could be raised
+       unseen.
+     - No change. They are the change's own estimate, set in the ECO
+       configurations, which include the release levels' locked limits.
+       The frozen figures are reported by every sign-off run of the ECO
+       levels and given in their run records.
+     - frozen check and goals of both ECO levels; run records

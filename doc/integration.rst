@@ -167,6 +167,30 @@ out with wrong levels or are lost.
 * lvl_ready does not wait for lvl_valid through logic that lvl_valid
   itself needs. Either order of the two is allowed, because a low
   lvl_ready only holds a beat that is already waiting.
+* From release 1.2, every block carries at least one candidate that is
+  not excluded. A block with all candidates excluded still gives a winner
+  (the least total), and nothing at the ports marks it.
+
+Sender changes for release 1.2
+------------------------------
+
+Release 1.2 takes res_mvbits = 255 on a candidate's row 0 beat as the
+mark of an excluded candidate, so the sender must change in two places:
+
+* A candidate's motion-vector rate is sent saturated at 254 bits. A real
+  rate is far below that, so this only guards against a value that would
+  otherwise read as the mark.
+* A fractional position that must not be coded (its interpolation window
+  leaves a motion-constrained tile set or subpicture, or it clamps to the
+  same samples as another position) is sent with res_mvbits = 255. Where
+  no fractional position of a block may be coded, the sender puts the
+  clamped integer position in one candidate, not excluded.
+
+Ports, pins, timing views and the scan ports are the same as in release
+1.1, and the block of release 1.2 drops into a top built for 1.1. Each
+scan chain that holds a new flag register is longer by that register, so
+a top must take the chain lengths and parities from the new
+``scan_chains.csv``.
 
 Scan
 ----

@@ -648,3 +648,80 @@ into a region that a lane still reads or holds for a queued block.
 The broadcast of the rate unit now reaches four lanes, whose entries lie up
 to about 130 um from the rate unit. Each lane registers the broadcast where
 it enters, so the hop is a single wire of the cycle in every case.
+
+Release 1.2: candidate exclusion
+--------------------------------
+
+Release 1.2 lets the sender exclude a candidate with res_mvbits = 255 on
+its row 0 beat (see the interface). The change is made as an ECO on the
+routed layouts of both release levels, whose sources stay locked at release
+1.1. The RTL, model, bench and vector changes are a patch series in
+``eco/``, which make applies to a copy of the sources in the build folder.
+
+Each lane forms the flag where its read stage loads the mv_bits register
+at block start (``a_valid`` and ``a_n`` = 63), as ``seq_mvbits`` = 255. The
+lanes take blocks back to back, so the flag must travel with its block: the
+loop stage copies it with the half flag (``h_valid`` and ``h_n`` = 63), and
+the account stage copies it again where the half flag enters the tail
+(``i_valid`` and ``i_n`` = 0). That copy holds from the block's tail until
+the next block's, 64 advancing cycles later, and leaves the lane beside the
+total.
+
+The decision orders candidates by the 41-bit key (excluded, total), then by
+index. The key is split across the decision's two stages. The compares of
+the totals keep their stage, since they set the clock there (20 ps of setup
+slack at three lanes), and the select stage, one cycle later, ranks each
+compared pair by its flags first. Every stage advances on the same enable,
+so the flags still belong to the compared block there. A missing fourth
+lane counts as excluded with a saturated total.
+
+The change adds three flip-flops a lane and no cell to the decision stage's
+registers, and it changes no port, memory, transform, rate unit or output
+stage.
+
+============================== ==================== ====================
+Item                           Three lanes          Four lanes
+============================== ==================== ====================
+ECO level                      clary_fdu_eco        clary_fdu_l4_eco
+flip-flops added               9                    12
+gates added                    59                   81
+release cells moved or removed 0                    0
+nets given new pins            184                  247
+fillers replaced               338                  470
+router slack at SS, before     +13.9 ps             +23.1 ps
+and after the ECO              +13.9 ps             +23.1 ps
+============================== ==================== ====================
+
+ECO
+~~~
+
+``eco/eco.tcl`` serves both levels. It finds the lanes, registers and clock
+gates of the routed release database by query, and saves a database after
+each step:
+
+1. Netlist. For each lane it builds the three load conditions from the
+   complemented outputs of the condition registers (OR, AND and NOR gates),
+   and a load gate (AOI22) and scan flip-flop for each flag. The select
+   stage's inputs move from each compare register to a majority gate of the
+   register and the two flags. Scan flops have only QN, and synthesis keeps
+   every register's polarity, so QN is the complement of a register's value.
+2. Clocks and chains. Each new flip-flop takes the clock net of the release
+   register of its stage with the same load condition (``mv_bits``,
+   ``i_half``, and ``t_half`` in lane 0, where the other lanes keep only
+   the total at the tail). The script traces that net back through the
+   tree to its clock gate and stops unless it is the stage's own gate. The
+   flip-flop enters the scan chain just ahead of that register, so every
+   chain stays on one clock and the 16 chains keep their ports.
+3. Placement. Each cell goes to the nearest room in a row that only LVT
+   fillers take, flip-flops beside their reference register and gates at
+   the centre of their placed connections. Fillers come out only under the
+   new cells' sites, and the gaps are filled again; no release cell moves.
+4. Routing. Wires of the nets whose pins changed are removed and routed
+   again in an incremental global route and a detailed route that keeps
+   every other wire.
+5. Repair. The ends of the change are judged against the release's hold
+   margins by class (9 ps at data pins, 7.5 ps at scan inputs). A short
+   end gets a delay cell where setup has room. Neither level needed one.
+
+The final stage, the GDS merge and the views then run as for the release
+levels.
