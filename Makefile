@@ -65,11 +65,12 @@ COMMON := flow/common.tcl flow/settings.tcl constraints/func.sdc
 .PHONY: ci signoff all synth floorplan pdn gpl place picture final-picture readme-picture equivalence check-floorplan check-floorplan-bad check-guards clean FORCE
 all: place picture check-floorplan
 
-# a stage runs again when the content of its inputs changes: each keeps the sums of what it read
+# A stage runs again when the content of its inputs changes: each keeps the sums of what it read.
+# Levels that run side by side may check a shared stamp at once, so each writes its own copy.
 define stamp
 	@mkdir -p $(@D)
-	@{ echo '$(2)'; sha256sum $(1); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { echo '$(2)'; sha256sum $(1); } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # run a stage with its log, and show the end of the log when it fails
@@ -196,9 +197,11 @@ $(LEC_DIR)/report.json: $(LEC_DIR)/inputs.sha256 $(FLOW_DIR)/4_place.odb
 equivalence: $(LEC_DIR)/report.json
 
 # floorplan and scan targets, and a layout that must fail them
+ifndef ECO_BASE
 check-floorplan: $(FLOW_DIR)/4_place.odb
 	python3 scripts/check_floorplan.py --settings flow/settings.tcl \
 	  --floorplan $(FLOW_DIR)/2_floorplan.def --placed $(FLOW_DIR)/4_place.def
+endif
 
 check-floorplan-bad:
 	@if python3 scripts/check_floorplan.py --settings flow/settings.tcl \
@@ -257,7 +260,7 @@ endif
 signoff-level:
 	$(MAKE) $(if $(ECO_BASE),synth) gds views final-timing clock-report path-report
 	status=0; \
-	$(MAKE) own-checks || status=1; \
+	$(MAKE) own-checks $(if $(ECO_BASE),check-floorplan) || status=1; \
 	$(MAKE) equivalence-final || status=1; \
 	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status

@@ -24,6 +24,10 @@ ifdef ECO_BASE
 # every stage that reads the sources waits for the copy
 $(RTL_SOURCES): $(ECO_READY) ;
 $(SYNTH_DIR)/inputs.sha256 $(LEC_DIR)/inputs.sha256 $(LEC_FINAL_DIR)/inputs.sha256: $(ECO_READY)
+
+# The final netlist's proof is guided by the stages of the patched RTL's synthesis, the netlist
+# that the sign-off's equivalence check compares with.
+$(LEC_FINAL_DIR)/inputs.sha256: $(NETLIST)
 check-xprop: $(ECO_READY)
 
 # the routed release database, built by the release level's own rules
@@ -39,5 +43,10 @@ $(FLOW_DIR)/8_eco.odb: $(FLOW_DIR)/8_eco.sha256 $(ECO_START)
 	@cat $(FLOW_DIR)/reports/eco_summary.rpt
 
 eco-layout: $(FLOW_DIR)/8_eco.odb
+
+# the release's floorplan, and the chains and placement of the ECO's final layout
+check-floorplan: $(FLOW_DIR)/final.odb
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl \
+	  --floorplan $(ECO_BASE)/flow/2_floorplan.def --placed $(FLOW_DIR)/final.def
 
 endif

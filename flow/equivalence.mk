@@ -27,17 +27,12 @@ print(f"{target}: scan_out made internal, {removed} fill and tap cells removed")
 endef
 export FINAL_NETLIST_COPY
 
-# The synthesis stages guide the checker from the RTL to the netlist. An ECO level's netlist is the
-# release synthesis with the ECO's cells, whose registers carry the RTL's names, so its guide is
-# the release's.
-LEC_STAGES := $(if $(ECO_BASE),$(ECO_BASE)/synth,$(SYNTH_DIR))/stages
-
 # one run of the job: folder, netlist, name, and the reference's sources where not the RTL as it stands
 define final_equivalence
 	@rm -rf $(1)/in $(1)/report.json $(1)/figures.txt && mkdir -p $(1)/in
 	@$(call LEC_REF,$(1)/in/ref.v) $(or $(4),$(RTL_FILES)) > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
 	@python3 -c "$$FINAL_NETLIST_COPY" $(2) $(1)/in/netlist.v
-	@cp -r $(LEC_STAGES) $(1)/in/stages
+	@cp -r $(SYNTH_DIR)/stages $(1)/in/stages
 	@$(LEC_FINAL_JOB) > $(1)/job.yaml
 	@echo "$(3): started"; start=$$(date +%s); status=0; \
 	( $(call LEC_FINAL,$(1)) ) > $(1)/run.log 2>&1 || status=$$?; \
