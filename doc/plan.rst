@@ -675,21 +675,25 @@ compared pair by its flags first. Every stage advances on the same enable,
 so the flags still belong to the compared block there. A missing fourth
 lane counts as excluded with a saturated total.
 
-The change adds three flip-flops a lane and no cell to the decision stage's
-registers, and it changes no port, memory, transform, rate unit or output
-stage.
+At three lanes the missing lane's three compare registers never load a 1,
+but they are kept, so the select stage keys them too (a flag and a compare,
+one gate each). The change adds three flip-flops a lane and none to the
+decision stage, and it changes no port, memory, transform, rate unit or
+output stage. A lane's share is 18 gates: three for the mark, four for
+each of the three load conditions and one load gate a flag.
 
 ============================== ==================== ====================
 Item                           Three lanes          Four lanes
 ============================== ==================== ====================
 ECO level                      clary_fdu_eco        clary_fdu_l4_eco
 flip-flops added               9                    12
-gates added                    59                   81
+gates added                    62                   81
 release cells moved or removed 0                    0
-nets given new pins            184                  247
-fillers replaced               338                  470
-router slack at SS, before     +13.9 ps             +23.1 ps
-and after the ECO              +13.9 ps             +23.1 ps
+nets given new pins            190                  247
+fillers replaced               348                  470
+fillers placed in the gaps     36                   58
+router slack at SS, release    +13.9 ps             +23.1 ps
+router slack at SS, ECO        +13.8 ps             +23.1 ps
 ============================== ==================== ====================
 
 ECO
@@ -703,7 +707,8 @@ each step:
    complemented outputs of the condition registers (OR, AND and NOR gates),
    and a load gate (AOI22) and scan flip-flop for each flag. The select
    stage's inputs move from each compare register to a majority gate of the
-   register and the two flags. Scan flops have only QN, and synthesis keeps
+   register and the two flags, or to an OR gate of the register and one
+   flag where the first lane is the missing one. Scan flops have only QN, and synthesis keeps
    every register's polarity, so QN is the complement of a register's value.
 2. Clocks and chains. Each new flip-flop takes the clock net of the release
    register of its stage with the same load condition (``mv_bits``,
