@@ -186,10 +186,13 @@ mark of an excluded candidate, so the sender must change in two places:
   no fractional position of a block may be coded, the sender puts the
   clamped integer position in one candidate, not excluded.
 
-Ports, pins, timing views and the scan ports are the same as in release
-1.1, and the block of release 1.2 drops into a top built for 1.1. Each
-scan chain that holds a new flag register is longer by that register, so
-a top must take the chain lengths and parities from the new
+Ports, pins, pin order, outline and supply straps are those of release
+1.1, and the block of release 1.2 drops into a top built for 1.1. Its
+views come from the ECO levels (``make handoff LEVEL=clary_fdu_eco`` or
+``LEVEL=clary_fdu_l4_eco``, into ``build/eco/handoff`` and
+``build/l4_eco/handoff``), so a top takes its timing views and parasitics
+again. Each scan chain that holds a new flag register is longer by that
+register, so a top must take the chain lengths and parities from the new
 ``scan_chains.csv``.
 
 Scan
