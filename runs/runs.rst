@@ -12,7 +12,9 @@ for it. The changes of commits c62e877 and 2f28905 answer review findings
 R15, R16, R17 and R19, each with the bench run that failed before them.
 Later commits add the define ``CLARY_FDU_LANES`` for the lane count and
 assertions that synthesis ignores (review finding D3). The three-lane
-netlist stays byte-identical to release 1.0's.
+netlist stays byte-identical to release 1.0's. From release 1.2 the
+sources of release 1.1 are locked, and a change is a patch in ``eco/``
+made as an ECO on the routed release layouts.
 
 === ============================ ============ ========= ========= ======== =========== ====== ========= ===================================
 Run Design                       Stage        WNS (ps)  TNS (ps)  Hold     Overflow    DRC    Area      Outcome
@@ -69,4 +71,7 @@ R22 memories on whole straps,    sign-off     +18.7,    0         +6.8,    259, 
 R23 release 1.1, both levels,    sign-off,    +18.7,    0         +6.8,    0           0      56.3%,    SIGNOFF PASS at release on both
     commit 8eaa561               hand-off,    +31.1               +6.1                          55.4%     levels (r23_release_1_1)
                                  release
+R24 candidate exclusion as an    ECO, --only  +13.8,    0         n/a      n/a         0      n/a       flags keyed at the select stage,
+    ECO, both levels             checks       +23.1                                                       missing lane keyed (r24_exclusion_eco)
+                                              (router)
 === ============================ ============ ========= ========= ======== =========== ====== ========= ===================================
