@@ -2,7 +2,10 @@ Release 1.2, bench: the patched copy reads its own vectors. corner_cases also pl
 exclusion.memh, whose single cases set up each part of the exclusion rule. The stall and
 core reset runs end with its sequence, in which every block's winner changes if its
 flags mix with those of the block before or after it, and the last core reset falls in
-one of those blocks. The generator writes exclusion.memh at both lane counts.
+one of those blocks. The file ends with a block for each bit in which a rate one bit
+short of 255 has the lowest total and no candidate is excluded, so a flag compare that
+also matches that rate moves the win. The generator writes exclusion.memh at both lane
+counts.
 
 diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 --- a/model/gen_cases.py
@@ -46,7 +49,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
              for k, bits in enumerate(mvbits):
                  header |= bits << (4 + 8 * k)
              out.append(header)
-@@ -656,6 +661,209 @@
+@@ -656,6 +661,226 @@
      return case
  
  
@@ -205,7 +208,8 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    """Blocks with candidates excluded by res_mvbits = 255: first the single cases, then an
 +    included candidate of the highest reachable total against excluded ones, then a
 +    sequence in which a block's winner changes if any first or last run of its lanes took
-+    the flags of the block before or after it."""
++    the flags of the block before or after it, and last a rate one bit short of 255 for
++    each bit, with the lowest total and no candidate excluded."""
 +    sets = [hevc_params(rng.randrange(22, 34), rng.randrange(8, 120), rng.randrange(0, 40)) for _ in range(7)]
 +    sets.append({"scale": 65535, "qshift": 0, "offset": 0, "lambda": 65535})
 +    case = Case(lanes, sets)
@@ -250,13 +254,29 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +            if 0 <= other < sequence_blocks:
 +                assert sum(x != y for x, y in zip(flags[index], flags[other])) >= 2
 +                assert flag_bound(flags[index], totals[index], flags[other])
++
++    # The single cases of these rates have every other candidate excluded, where a compare
++    # that also matches the rate leaves the winner as it is. Here the win moves. The blocks
++    # come after the sequence so that the earlier blocks keep their draws.
++    for bit in range(8):
++        k = bit % lanes
++        slot = bit % 7
++        ranks = [(j - k) % lanes for j in range(lanes)]
++        residuals, mvbits = ranked_block(rng, sets[slot], snapshots[slot], [0] * lanes, ranks,
++                                         {k: 255 ^ (1 << bit)})
++        totals = checked_add(slot, residuals, mvbits, k, False)
++        excluded = [int(j == k or bits == fdu_model.EXCLUDED) for j, bits in enumerate(mvbits)]
++        assert chosen(excluded, totals) != k
++
++        # another candidate stays included under a compare that ignores any one bit
++        assert any(bin(mvbits[j]).count("1") < 7 for j in range(lanes) if j != k)
 +    return case
 +
 +
  def main():
      parser = argparse.ArgumentParser()
      parser.add_argument("--lanes", type=int, choices=[3, 4], default=3)
-@@ -678,6 +886,7 @@
+@@ -678,6 +903,7 @@
          "reload": make_reload(random.Random(7), args.lanes, 72),
          "uncoded": make_uncoded(random.Random(8), args.lanes, 15, 6),
          "rewrite": make_rewrite(random.Random(9), args.lanes, 16),
