@@ -445,7 +445,7 @@ change was made. Each row names the test or run that answers it.
        hundreds of thousands of release cells.
      - Fillers come out only under the sites that new cells take and are
        refilled only in the gaps left beside them.
-     - ECO report: 338 and 470 fillers replaced, 34 and 58 placed in the
+     - ECO report: 348 and 470 fillers replaced, 36 and 58 placed in the
        gaps; frozen check of both ECO levels (cells moved 0, placement
        unchanged)
    * - E4
