@@ -240,10 +240,11 @@ SIGNOFF_FLAGS ?=
 ifeq ($(words $(SIGNOFF_LEVELS)),1)
 signoff: signoff-level
 else
-# Two levels run side by side, each with its log: the releases first, whose routed databases the
-# ECO levels start from, then the ECO levels. Two sign-off runs at once stay within the machine's
-# memory (45 GB of 48 at their peak). The target fails when any level fails.
-SIGNOFF_WAVES := $(filter-out %_eco,$(SIGNOFF_LEVELS)),$(filter %_eco,$(SIGNOFF_LEVELS))
+# The release levels run side by side, each with its log, and then the ECO levels, which start
+# from the release databases, one at a time. Two release runs peak at 45 GB of the machine's 48,
+# while two ECO runs side by side went past 48 GB and the kernel ended one (run R25). The target
+# fails when any level fails.
+SIGNOFF_WAVES := $(filter-out %_eco,$(SIGNOFF_LEVELS)),$(subst $(space),$(comma),$(filter %_eco,$(SIGNOFF_LEVELS)))
 signoff:
 	@mkdir -p build
 	@$(MAKE) --no-print-directory eco-src
