@@ -74,4 +74,7 @@ R23 release 1.1, both levels,    sign-off,    +18.7,    0         +6.8,    0    
 R24 candidate exclusion as an    ECO, --only  +13.8,    0         n/a      n/a         0      n/a       flags keyed at the select stage,
     ECO, both levels             checks       +23.1                                                       missing lane keyed (r24_exclusion_eco)
                                               (router)
+R25 release 1.2 candidate, four  sign-off     +18.8,    0         +6.8,    0           0      56.3%,    SIGNOFF PASS at all four levels, the
+    levels, commit ef8c7a0                    +31.2               +5.6                          55.4%     three-lane ECO alone after running
+                                                                                                          out of memory (r25_release_1_2_signoff)
 === ============================ ============ ========= ========= ======== =========== ====== ========= ===================================
