@@ -77,4 +77,10 @@ R24 candidate exclusion as an    ECO, --only  +13.8,    0         n/a      n/a  
 R25 release 1.2 candidate, four  sign-off     +18.8,    0         +6.8,    0           0      56.3%,    SIGNOFF PASS at all four levels, the
     levels, commit ef8c7a0                    +31.2               +5.6                          55.4%     three-lane ECO alone after running
                                                                                                           out of memory (r25_release_1_2_signoff)
+R26 release 1.2, four levels,    sign-off,    +18.8,    0         +6.8,    0           0      56.3%,    SIGNOFF PASS at release on all four
+    commit 309bb49               hand-off,    +31.2               +5.6                          55.4%     levels, record equal to R23 and R25
+                                 release                                                                  (r26_release_1_2)
+R27 three-lane surviving         equivalence  n/a       n/a       n/a      n/a         n/a    n/a       4 equal, 4 differ at memory pins,
+    mutants, current commands                                                                           9 undecided; target fails
+                                                                                                        (r27_mutant_proofs_l3)
 === ============================ ============ ========= ========= ======== =========== ====== ========= ===================================
