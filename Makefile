@@ -211,6 +211,14 @@ check-floorplan-bad:
 	  grep -q "FAIL $$rule" $(BUILD)/check_floorplan_bad.log || \
 	  { cat $(BUILD)/check_floorplan_bad.log; echo "check-floorplan-bad: $$rule not caught"; exit 1; }; done
 	@echo "check-floorplan-bad: the bad layout fails as it should"
+	@for moved in aspect=1.4 utilisation=0.60 macro_channel=3.0 scan_chains=12; do \
+	  key=$${moved%=*}; sed "s/^set $$key .*/set $$key $${moved#*=}/" flow/settings.tcl > $(BUILD)/bad_settings_$$key.tcl; \
+	  python3 scripts/check_floorplan.py --settings $(BUILD)/bad_settings_$$key.tcl \
+	    --floorplan tests/cases/bad_floorplan.def > $(BUILD)/check_floorplan_bad_$$key.log 2>&1 && \
+	    { echo "check-floorplan-bad: $$moved passed"; exit 1; }; \
+	  grep -q "FAIL settings: $$key " $(BUILD)/check_floorplan_bad_$$key.log || \
+	    { cat $(BUILD)/check_floorplan_bad_$$key.log; echo "check-floorplan-bad: $$moved not caught"; exit 1; }; \
+	  echo "check-floorplan-bad: $$moved fails the settings check"; done
 
 # the flow must stop on each of these faults, with its own message
 GUARD_DIR := $(BUILD)/guards

@@ -13,6 +13,11 @@ PORT_SIDES = [
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 SUPPLY_LAYERS = {"M1", "M2", "M8", "M9"}
 MACRO_LEFS = ["fakeregfile_64x64.lef", "fakeram7_128x64.lef"]
+# floorplan and scan targets: outline ratio (east-west), starting utilisation, channel on the
+# macros' pin sides (um), scan chains
+TARGETS = {"aspect": 2.0, "utilisation": 0.52, "macro_channel": 4.0, "scan_chains": 16}
+ASPECT_TOLERANCE = 0.1
+UTILISATION_BAND = 2.0
 # pin sides in the master turn with the orientation
 TURN = {
     "N": {"W": "W", "E": "E", "S": "S", "N": "N"},
@@ -164,14 +169,28 @@ def layer_index(name):
     return LAYERS.index(name) if name in LAYERS else len(LAYERS)
 
 
+def check_settings(report, settings):
+    aspect = float(settings["aspect"])
+    report.check("settings", abs(aspect - TARGETS["aspect"]) <= ASPECT_TOLERANCE * TARGETS["aspect"],
+                 f"aspect {aspect}, target {TARGETS['aspect']}:1")
+    utilisation = 100 * float(settings["utilisation"])
+    report.check("settings", abs(utilisation - 100 * TARGETS["utilisation"]) <= UTILISATION_BAND,
+                 f"utilisation {utilisation:.1f}%, target {100 * TARGETS['utilisation']:.0f}%")
+    channel = float(settings["macro_channel"])
+    report.check("settings", channel >= TARGETS["macro_channel"],
+                 f"macro_channel {channel} um, target {TARGETS['macro_channel']} um")
+    chains = int(settings["scan_chains"])
+    report.check("settings", chains == TARGETS["scan_chains"], f"scan_chains {chains}, target {TARGETS['scan_chains']}")
+
+
 def check_layout(report, label, layout, masters, settings, start):
     dbu = layout["dbu"]
     x0, y0, x1, y1 = layout["die"]
     margin = float(settings["core_margin"]) * dbu
     core = (x0 + margin, y0 + margin, x1 - margin, y1 - margin)
     width, height = (x1 - x0) / dbu, (y1 - y0) / dbu
-    aspect = float(settings["aspect"])
-    report.check(f"outline", width > height and abs(width / height - aspect) <= 0.1 * aspect,
+    aspect = TARGETS["aspect"]
+    report.check(f"outline", width > height and abs(width / height - aspect) <= ASPECT_TOLERANCE * aspect,
                  f"{label}: die {width:.1f} x {height:.1f} um, ratio {width / height:.2f}, aim {aspect}:1 east-west")
 
     # utilisation: cells, taps and macros over the core
@@ -191,16 +210,16 @@ def check_layout(report, label, layout, masters, settings, start):
     report.check("masters", not unknown, f"{label}: masters without LEF: {sorted(unknown) or 'none'}")
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / dbu / dbu
     utilisation = 100 * area / core_area
-    aim = 100 * float(settings["utilisation"])
+    aim = 100 * TARGETS["utilisation"]
     if start:
-        report.check("utilisation", abs(utilisation - aim) <= 2.0,
+        report.check("utilisation", abs(utilisation - aim) <= UTILISATION_BAND,
                      f"{label}: {utilisation:.1f}% of the core, aim {aim:.0f}% at the start")
     else:
         report.check("utilisation", utilisation <= aim + 20,
                      f"{label}: {utilisation:.1f}% of the core after placement")
 
     # macros
-    channel = float(settings["macro_channel"]) * dbu
+    channel = TARGETS["macro_channel"] * dbu
     boxes = []
     lane_x = {}
 
@@ -275,10 +294,10 @@ def check_layout(report, label, layout, masters, settings, start):
                 report.check("macro_overlap", False, f"{label}: {name} overlaps {other}")
             elif near:
                 report.check("macro_channel", False,
-                             f"{label}: {other} within {settings['macro_channel']} um of the pins of {name}")
+                             f"{label}: {other} within {TARGETS['macro_channel']} um of the pins of {name}")
     if "macro_channel" not in report.failed and "macro_overlap" not in report.failed:
         report.check("macro_channel", True,
-                     f"{label}: {len(boxes)} macros apart, {settings['macro_channel']} um clear on pin sides")
+                     f"{label}: {len(boxes)} macros apart, {TARGETS['macro_channel']} um clear on pin sides")
 
     # ports: side, layer, and the pass-through bus in bit order over the height
     wrong = []
@@ -320,7 +339,7 @@ def check_layout(report, label, layout, masters, settings, start):
 
 
 def check_scan(report, label, layout, masters, settings):
-    chains = int(settings["scan_chains"])
+    chains = TARGETS["scan_chains"]
     drivers = {}
     loads = {}
     pins_of = {}
@@ -422,6 +441,7 @@ def main():
         read_lef(os.path.join(platform, lef), masters)
 
     report = Report()
+    check_settings(report, settings)
     if args.floorplan:
         check_layout(report, "floorplan", read_def(args.floorplan), masters, settings, start=True)
     if args.placed:
