@@ -138,6 +138,11 @@ block discards.
 The entropy coder may hold lvl_ready low until it sees lvl_valid. A low
 lvl_ready holds the block only while a level beat is waiting.
 
+No output shows rst_n, and the level link has no first-beat flag. The senders
+and the entropy coder learn of rst_n from the controller that drives it.
+The entropy coder drops a block whose lvl_last it has not received when
+rst_n falls.
+
 A new parameter set is taken by blocks whose first beat moves at least 9
 ring_clk cycles after the ring_clk edge with ring_update, and R may be
 shifted again from then on. The block reports no acknowledge, so the
@@ -160,7 +165,7 @@ out with wrong levels or are lost.
   res_last or ctx_last high.
 * A snapshot has moved completely before the first beat of the first block
   that uses its slot, and a slot is rewritten only after the first level
-  beat of the last block that used it has been accepted.
+  beat of the last block that used it has been accepted, or after rst_n.
 * A block that must take a new parameter set moves its first beat at least
   9 ring_clk cycles after the edge with ring_update, and R is not shifted
   again before then.

@@ -100,7 +100,14 @@ Level output
 Each block gives 16 beats, in the order in which the blocks arrived. Beat b
 holds the levels of scan positions 4b to 4b + 3, position 4b + m in bits
 ``16m + 15 : 16m``, as 16-bit two's complement. lvl_cand is the winner's
-index on every beat of the block, and lvl_last is high on beat 15.
+index on every beat of the block, and lvl_last is high on beat 15. lvl_valid
+stays high from the first beat of a block until its last beat moves.
+
+With lvl_ready high and its snapshot in place, a lone block whose residual
+beats move back to back gives its first level beat about 198 clk cycles
+after its first residual beat at three lanes, and about 214 at four lanes.
+The number of blocks that the core takes while the output is held is not
+part of the interface.
 
 lvl_ready is registered at the port. A cycle in which a beat is waiting
 (lvl_valid high) and lvl_ready is low holds the datapath on the next edge,
@@ -126,11 +133,13 @@ Bits    Field
 ======= ================
 
 An edge with ring_update high copies R into the ring's update registers and
-starts a transfer to the core. The update registers stay unchanged until
-the core has acknowledged. A ring_update that comes while a transfer is in
-flight is held, and the copy is taken from R when that transfer ends, so R
-must not be shifted until then. A transfer takes at most 8 ring_clk cycles,
-of which the core copy lands about three clk cycles after the request.
+starts a transfer to the core. With ring_shift high on the same edge, the
+update registers take R as it was before that edge's shift. The update
+registers stay unchanged until the core has acknowledged. A ring_update that
+comes while a transfer is in flight is held, and the copy is taken from R
+when that transfer ends, so R must not be shifted until then. A transfer
+takes at most 8 ring_clk cycles, of which the core copy lands about three
+clk cycles after the request.
 
 The core copies all eight sets in one clk cycle, whatever the datapath is
 doing, so the copy waits neither for a block boundary nor for lvl_ready. A
@@ -151,10 +160,10 @@ Snapshot slot and block
 
 A snapshot must have moved completely (its ctx_last beat) before the first
 beat of the first block that uses its slot. A slot may be rewritten only
-after the first level beat of the last block that used it has been
-accepted. The core checks neither rule. A block whose slot has no complete
-snapshot waits at the rate unit until it has one, with the datapath behind
-it stalled and the links backing up through their ready outputs.
+after the first level beat of the last block that used it has been accepted,
+or after rst_n. The core checks neither rule. A block whose slot has no
+complete snapshot waits at the rate unit until it has one, with the datapath
+behind it stalled and the links backing up through their ready outputs.
 
 The snapshot memory has one port. Reads for the next block take priority,
 and writes wait in a four-beat staging buffer, behind which ctx_ready
@@ -185,10 +194,12 @@ After rst_n rises, each link discards beats until the next beat with its
 first flag, and takes the transfer that starts there. A sender that was in
 the middle of a transfer loses the rest of it, and a sender that was idle,
 or reset at the same time, loses nothing. A transfer whose last beat moved
-on the first edge of the reset is dropped with the rest. ctx_ready rises on the second edge after rst_n
-rises. The core then asks the ring for the parameter sets, and res_ready
-rises once they have landed, if the ring holds valid sets. The first beat
-offered in the first cycle with ready high moves.
+on the first edge of the reset is dropped with the rest. ctx_ready rises on
+the second clk edge at which rst_n is high. The core then asks the ring for
+the parameter sets, and res_ready rises once they have landed, if the ring
+holds valid sets. That takes at most 8 ring_clk cycles and 4 clk cycles from
+the rise of rst_n. The first beat offered in the first cycle with ready high
+moves.
 
 rst_n does not act on the pass-through registers, so pt_out equals pt_in
 of two cycles before in every cycle. It does not act on the ring.
@@ -196,12 +207,12 @@ of two cycles before in every cycle. It does not act on the ring.
 ring_rst_n
 ~~~~~~~~~~
 
-ring_rst_n must stay low for at least three ring_clk cycles. It clears the
-shift register, the flag that marks the update registers valid and a
-transfer in flight. The update registers keep their contents, because the
-core's synchroniser can still show a request for about three clk cycles
-after the reset edge, and a copy in those cycles must see stable sets. The
-core therefore keeps the sets it holds, or copies the sets that the ring
-last sent, and blocks go on. A
-ring_update in the first cycle after ring_rst_n rises starts a transfer
-of the sets shifted in since.
+ring_rst_n must stay low for at least three ring_clk cycles. ring_shift and
+ring_update are ignored while ring_rst_n is low. It clears the shift
+register, the flag that marks the update registers valid and a transfer in
+flight. The update registers keep their contents, because the core's
+synchroniser can still show a request for about three clk cycles after the
+reset edge, and a copy in those cycles must see stable sets. The core
+therefore keeps the sets it holds, or copies the sets that the ring last
+sent, and blocks go on. A ring_update in the first cycle after ring_rst_n
+rises starts a transfer of the sets shifted in since.

@@ -449,10 +449,23 @@ clk      clk      952 ps (func), 5 ns (shift) datapath, memories, ports
 ring_clk ring_clk 10 ns (func), 5 ns (shift)  register ring
 ======== ======== =========================== ==========================
 
-The two clocks are asynchronous. Both resets are synchronous and active low,
-and each acts on its own domain alone. A reset must last at least three
-cycles of its clock. The interface describes what each reset does at the
-ports.
+The two clocks are asynchronous. ring_clk may run at 100 MHz or slower,
+because the ring's rules count its cycles. The parameter-set handshake needs
+clk more than three times as fast as ring_clk. The acknowledge follows the
+request by at most three clk cycles (two synchroniser stages and the
+acknowledge register), when it rises and when it falls. When that is less
+than one ring_clk cycle, the ring's synchroniser takes each change of the
+acknowledge on the first or second ring_clk edge after the edge that caused
+it, and shows it one edge later. The request then falls by edge 4 of a
+transfer, and the acknowledge is seen low after edge 7, so the next transfer
+can start on edge 8, which is the 8-cycle bound of the interface. With clk
+as slow as ring_clk, the acknowledge takes up to three ring_clk cycles each
+way and the bound fails. clk at 952 ps against ring_clk at 10 to 20 ns gives
+a ratio of 10 to 21.
+
+Both resets are synchronous and active low, and each acts on its own domain
+alone. A reset must last at least three cycles of its clock. The interface
+describes what each reset does at the ports.
 
 ====== ====================== ======= =========================
 Mode   Clocks                 scan_en Purpose
@@ -559,8 +572,12 @@ could not do at four lanes, and moves no memory by more than 2.5 um. The via
 stacks keep to four columns or rows at a 114 nm cut pitch, because wider
 stacks break the M6 and M7 width rules and the V6 spacing rule.
 
-Flops, clock buffers and logic use LVT. SLVT is limited to 32% of the cells
-and used only on paths that need it.
+Synthesis and placement keep flops and clock gates LVT. Repair from the
+clock tree onward may swap any cell to SLVT, flops and clock gates included,
+within the specification's limit of 32% of the cells. The release layouts
+of run R28 hold 370 SLVT flops of 19,278 and 98 SLVT clock gates of 147 at
+three lanes, and 751 of 21,650 and 104 of 154 at four lanes. Every clock
+buffer is LVT.
 
 Clock tree
 ----------
