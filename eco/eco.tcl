@@ -244,6 +244,55 @@ dict for {compare pair} $compares {
   }
   lappend keyed [list $flop [llength $loads]]
 }
+
+# Ring crossing: the core acknowledges every request, in reset too, and copies only out of
+# reset. The request synchroniser loses its reset and ack follows it: the reset input of each
+# one's AND2 (rst_q_n) or NOR2 (its complement) moves to the gate's other input. The enable of
+# the copy's clock gate takes rst_q_n.
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  error "eco: net [$net getName] has no driver"
+}
+proc through_buffers {net} {
+  while {[regexp {^(BUF|HB)} [[[driver $net] getMaster] getName]]} { set net [pin_net [driver $net] A] }
+  return $net
+}
+proc gate_of {name} {
+  set inst [driver [through_buffers [pin_net [register $name] D]]]
+  if {![regexp {^(AND2|NOR2)x} [[$inst getMaster] getName]]} {
+    error "eco: $name is driven by [[$inst getMaster] getName], not by a two-input gate"
+  }
+  return $inst
+}
+proc reset_input {inst reset_net} {
+  foreach pin {A B} {
+    if {[through_buffers [pin_net $inst $pin]] eq $reset_net} { return $pin }
+  }
+  error "eco: [$inst getName] has no input from [$reset_net getName]"
+}
+set reset_n_net [pin_net [register u_ring.rst_q_n] QN]
+set reset_inverter [lmap iterm [$reset_n_net getITerms] {
+  expr {[regexp {^INV} [[[$iterm getInst] getMaster] getName]] ? [$iterm getInst] : [continue]}
+}]
+if {[llength $reset_inverter] != 1} { error "eco: rst_q_n has [llength $reset_inverter] inverters" }
+set reset_net [pin_net [lindex $reset_inverter 0] Y]
+foreach name {u_ring.u_sync_req.stage1 u_ring.u_sync_req.stage2 u_ring.ack} {
+  set inst [gate_of $name]
+  set pin [reset_input $inst [expr {[regexp {^AND2} [[$inst getMaster] getName]] ? $reset_net : $reset_n_net}]]
+  set other [pin_net $inst [expr {$pin eq "A" ? "B" : "A"}]]
+  [$inst findITerm $pin] disconnect
+  [$inst findITerm $pin] connect $other
+  puts "eco: $name from [$inst getName] with $pin on [$other getName]"
+}
+set copy_gate [$block findInst u_ring.u_gate_sets.u_icg]
+if {$copy_gate eq "NULL"} { error "eco: no clock gate u_ring.u_gate_sets.u_icg" }
+set load_net [pin_net $copy_gate ENA]
+set enable [gate AND2x2_ASAP7_75t_L eco_ring_load [list $load_net $reset_net]]
+[$copy_gate findITerm ENA] disconnect
+[$copy_gate findITerm ENA] connect $enable
+
 puts "eco: [llength $added] cells added, [llength $new_flops] of them flip-flops, [llength $keyed] compares keyed"
 write_db $results/eco_1_netlist.odb
 
@@ -434,6 +483,10 @@ foreach pair $new_flops {
 
 # and the registers of the select stage, which read the keys
 foreach name {u_decide.dec_cand[0] u_decide.dec_cand[1]} { lappend change_ends [[register $name] findITerm D] }
+
+# and the rewired ring registers and the copy's clock gate
+foreach name {u_ring.u_sync_req.stage2 u_ring.ack} { lappend change_ends [[register $name] findITerm D] }
+lappend change_ends [$copy_gate findITerm ENA]
 proc end_slacks {iterm} {
   set pin [sta::db_to_sta_pin $iterm]
   set setup [get_property [lindex [find_timing_paths -path_delay max -scenes ss -to $pin] 0] slack]

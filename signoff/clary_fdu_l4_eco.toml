@@ -1,5 +1,5 @@
-# release 1.2: candidate exclusion made as an ECO on the routed release layout of clary_fdu_l4, under
-# the release level's locked limits; the design is the patched copy of the sources
+# candidate exclusion and the ring crossing repair, made as an ECO on the routed release layout
+# of clary_fdu_l4, under the release level's locked limits; the design is the patched copy of the sources
 include = "signoff/clary_fdu_l4.limits.toml"
 design = "build/eco_src/designs/clary_fdu_l4.json"
 
@@ -16,22 +16,24 @@ start = "build/l4/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
 # The change's own estimate, not the specification's targets. A lane adds three flag registers
-# and 18 gates for their load conditions and inputs, and the decision stage one gate a
-# compare and one inverter a flag, 93 cells at 4 lanes, with room for one hold delay cell a
-# new register. Each new cell drives a new net, and a lane's 38 release nets gain a pin (its
-# condition registers' outputs, clocks, scan enables and chain links), as do the compare
-# registers' outputs: 251 nets, with a quarter more for wires that the router moves aside.
+# and 18 gates for their load conditions and inputs, the decision stage one gate a compare and
+# one inverter a flag, and the ring crossing one gate on the copy's clock gate enable: 94 cells
+# at 4 lanes, with room for one hold delay cell a new register. Each new cell drives a new
+# net, and a lane's 38 release nets gain a pin (its condition registers' outputs, clocks, scan
+# enables and chain links), as do the compare registers' outputs and six ring nets (rst_q_n and
+# its complement, the request, both synchroniser stages and the old copy enable): 258 nets,
+# with a quarter more for wires that the router moves aside.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 105
+max = 106
 
 [[goal]]
 figure = "nets_rerouted"
-max = 315
+max = 323
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
@@ -83,7 +85,7 @@ reason = "acknowledge and set-needed levels from the core, each taken by a two-f
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.update_reg*"]
-reason = "the update registers hold still from the request until the acknowledge returns, ring_rst_n leaves them as they are, and the core copies them only when the synchronised request is new"
+reason = "the update registers hold still from the request until the acknowledge returns, ring_rst_n leaves them as they are, and the core copies them only out of reset and when the synchronised request is new"
 
 # register names that synthesis writes otherwise than the RTL reader
 [[retimed]]
