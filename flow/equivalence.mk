@@ -10,11 +10,22 @@ LEC_FINAL_FAULT := pt_out_data[5]
 
 .PHONY: equivalence-final equivalence-final-bad equivalence-release
 
-# the netlist as the checker reads it: scan outputs made internal, fill and tap cells removed
+# The netlist as the checker reads it: scan outputs made internal, fill and tap cells removed.
+# A register that an ECO changed keeps its release name in the layout, and takes the name that
+# synthesis gives it now, which the proof's hints use.
 define FINAL_NETLIST_COPY
 import re, sys
-source, target = sys.argv[1:3]
+source, target, synthesised = sys.argv[1:4]
 text = open(source).read()
+register = re.compile(r"\\(\S+?)(\$$_[A-Z0-9]+_[A-Z0-9]+_) ")
+names = {match.group(1): match.group(0) for match in register.finditer(open(synthesised).read())}
+renamed = set()
+def rename(match):
+    name = names.get(match.group(1), match.group(0))
+    if name != match.group(0):
+        renamed.add(match.group(0).strip())
+    return name
+text = register.sub(rename, text)
 header = text.index(");") + 2
 head, body = text[:header], text[header:]
 head, ports = re.subn(r",\s*\bscan_out\b\s*(?=\))|\bscan_out\s*,\s*", "", head, count=1)
@@ -23,7 +34,8 @@ if ports != 1 or outputs != 1:
     sys.exit(f"{source}: scan_out is not an output port")
 body, removed = re.subn(r"^[ \t]*(?:FILLER|TAPCELL|DECAP)\w*\s+\S+\s*\(\s*\)\s*;\n", "", body, flags=re.M)
 open(target, "w").write(head + body)
-print(f"{target}: scan_out made internal, {removed} fill and tap cells removed")
+print(f"{target}: scan_out made internal, {removed} fill and tap cells removed, "
+      f"{len(renamed)} registers renamed as synthesis names them now: {' '.join(sorted(renamed)) or 'none'}")
 endef
 export FINAL_NETLIST_COPY
 
@@ -31,7 +43,7 @@ export FINAL_NETLIST_COPY
 define final_equivalence
 	@rm -rf $(1)/in $(1)/report.json $(1)/figures.txt && mkdir -p $(1)/in
 	@$(call LEC_REF,$(1)/in/ref.v) $(or $(4),$(RTL_FILES)) > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
-	@python3 -c "$$FINAL_NETLIST_COPY" $(2) $(1)/in/netlist.v
+	@python3 -c "$$FINAL_NETLIST_COPY" $(2) $(1)/in/netlist.v $(NETLIST)
 	@cp -r $(SYNTH_DIR)/stages $(1)/in/stages
 	@$(LEC_FINAL_JOB) > $(1)/job.yaml
 	@echo "$(3): started"; start=$$(date +%s); status=0; \
@@ -45,7 +57,7 @@ endef
 
 # equivalence of the final netlist with the RTL
 $(LEC_FINAL_DIR)/inputs.sha256: $(FLOW_DIR)/final.odb FORCE
-	$(call stamp,$(RTL_SOURCES) $(LEC_FINAL_NETLIST) $(LEC_FINAL_JOB_FILE) tools/equivalence_final.mk flow/equivalence.mk,$(LEC_REF) $(DEFINES))
+	$(call stamp,$(RTL_SOURCES) $(LEC_FINAL_NETLIST) $(NETLIST) $(LEC_FINAL_JOB_FILE) tools/equivalence_final.mk flow/equivalence.mk,$(LEC_REF) $(DEFINES))
 
 $(LEC_FINAL_DIR)/proved: $(LEC_FINAL_DIR)/inputs.sha256 $(FLOW_DIR)/final.odb
 	$(call final_equivalence,$(LEC_FINAL_DIR),$(LEC_FINAL_NETLIST),equivalence-final)
