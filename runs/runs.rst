@@ -14,7 +14,9 @@ Later commits add the define ``CLARY_FDU_LANES`` for the lane count and
 assertions that synthesis ignores (review finding D3). The three-lane
 netlist stays byte-identical to release 1.0's. From release 1.2 the
 sources of release 1.1 are locked, and a change is a patch in ``eco/``
-made as an ECO on the routed release layouts.
+made as an ECO on the routed release layouts. Patch 05, the ring crossing
+repair, answers the three bench cases of patch 06, which fail without it
+(R28).
 
 === ============================ ============ ========= ========= ======== =========== ====== ========= ===================================
 Run Design                       Stage        WNS (ps)  TNS (ps)  Hold     Overflow    DRC    Area      Outcome
@@ -83,4 +85,10 @@ R26 release 1.2, four levels,    sign-off,    +18.8,    0         +6.8,    0    
 R27 three-lane surviving         equivalence  n/a       n/a       n/a      n/a         n/a    n/a       4 equal, 4 differ at memory pins,
     mutants, current commands                                                                           9 undecided; target fails
                                                                                                         (r27_mutant_proofs_l3)
+R28 ring crossing repair as an   ECO, --only  n/a       0         n/a      n/a         0      n/a       bench cases fail without the repair,
+    ECO, both levels             checks                                                                 pass with it; proof names mended
+                                                                                                        (r28_ring_crossing)
+R29 ring crossing repair, four   sign-off,    +18.5,    0         +6.9,    0           0      56.3%,    SIGNOFF PASS at all four levels,
+    levels, commit 1aa8145       record,      +31.2               +5.1                        55.4%     rows written (r29_signoff)
+                                 hand-off
 === ============================ ============ ========= ========= ======== =========== ====== ========= ===================================
