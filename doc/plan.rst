@@ -747,3 +747,24 @@ each step:
 
 The final stage, the GDS merge and the views then run as for the release
 levels.
+
+Ring crossing repair
+--------------------
+
+The core answers every request of the ring, in reset too, so that a transfer
+ends within its bound whatever rst_n does. The request synchroniser has no
+reset, and the acknowledge register takes the synchronised request on every
+clk edge. Only the copy of the sets, their valid flag and need wait for
+rst_q_n. After rst_n rises the core asks for the sets through need, as
+before. A request that powers up high reaches the acknowledge on the third
+clk edge of the minimum reset, while rst_q_n is still low, so the core never
+takes it for a transfer.
+
+The change is patch 05 of the series, and the ECO's netlist step makes it
+with one cell at each level. The gate ahead of each synchroniser stage and
+of the acknowledge is an AND2 with rst_q_n or a NOR2 with its complement, as
+synthesis mapped it, and its reset input moves to its other input, which
+leaves the gate passing that input. An AND2 of the old enable and rst_q_n
+drives the enable of the copy's clock gate. The three registers keep their
+release names in the layout, and the proof of the final netlist reads them
+under the names that synthesis now gives them.
